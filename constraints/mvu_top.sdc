@@ -67,6 +67,7 @@ if {![info exists ::env(TOP_TEST_FREE)]} {
 } else {
     # scan_en changes only around shift, where clk runs at 10 ns, so the flow
     # gives its paths six core periods instead of one.
+    # The spacing is asserted in tb/mvu_scan_tb.v (scan_en spacing) on every scan shift run.
     set_multicycle_path -setup 6 -from [get_ports scan_en]
     set_multicycle_path -hold 5 -from [get_ports scan_en]
     # The ring_clk flops would otherwise take the one-period bound of the

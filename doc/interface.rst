@@ -123,6 +123,10 @@ Ports
 In functional operation ``scan_en`` and ``scan_mode`` are held low.
 The scan chain count ``N`` is given in the specification, section Test.
 
+In test, ``scan_en`` may change only while ``clk`` is stopped, and the next rising ``clk`` edge must come at least six ``clk`` periods after the change.
+Chain ``i`` below 128 runs through chain ``i mod 8`` of tile ``i / 8`` and holds two flip-flops more than that tile chain, a register beside each of its two pins.
+A bit shifted into ``scan_in[i]`` leaves ``scan_out[i]`` after as many rising ``clk`` edges as the chain holds flip-flops, inverted when that number is odd.
+
 Numbers and results
 -------------------
 

@@ -42,11 +42,67 @@ if {[llength $free_chains] < 2} {
 set ring_chain [lindex $free_chains end]
 set core_chains [lrange $free_chains 0 end-1]
 
+# tile chain port registers
+# Each tile chain has a register beside its scan_in pin and one beside its
+# scan_out pin. Both shift their chain's own data, so SI takes the net on D
+# and neither joins the top's chains. They are found through the port
+# buffers and inverters, since synthesis renames an output register after
+# its port.
+proc chain_register {bterm} {
+    set net [$bterm getNet]
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+        set next NULL
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            set pin [[$iterm getMTerm] getName]
+            if {$input && [$iterm isInputSignal]} {
+                if {[$master findMTerm SI] ne "NULL" && $pin eq "D"} {
+                    return $inst
+                }
+                if {[regexp {^(BUF|INV|HB)} [$master getName]] && $pin eq "A"} {
+                    set next [[$inst findITerm Y] getNet]
+                }
+            } elseif {!$input && [$iterm isOutputSignal]} {
+                if {[$master findMTerm SI] ne "NULL"} {
+                    return $inst
+                }
+                if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+                    set next [[$inst findITerm A] getNet]
+                }
+            }
+        }
+        set net $next
+    }
+    return NULL
+}
+
+set tile_chain_registers {}
+foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_(?:in|out)\[(\d+)\]$} [$bterm getName] -> index]} continue
+    if {$index in $free_chains} continue
+    set register [chain_register $bterm]
+    if {$register eq "NULL"} {
+        error "scan: no port register at [$bterm getName]"
+    }
+    if {[dict exists $tile_chain_registers $register]} {
+        error "scan: [$register getName] serves two chain ports"
+    }
+    set data [[$register findITerm D] getNet]
+    if {$data eq "NULL"} {
+        error "scan: [$register getName] has no D net"
+    }
+    [$register findITerm SI] connect $data
+    dict set tile_chain_registers $register [$bterm getName]
+}
+
 # flops by clock
 set core_flops {}
 set ring_flops {}
 foreach inst [$block getInsts] {
     if {![regexp {^SDF[HL]x} [[$inst getMaster] getName]]} continue
+    if {[dict exists $tile_chain_registers $inst]} continue
     set box [$inst getBBox]
     set entry [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
     switch [clock_port $inst] {
@@ -147,4 +203,5 @@ for {set band 0} {$band < $count} {incr band} {
 # ring chain
 stitch $ring_chain [lsort -integer -index 0 $ring_flops] $report
 close $report
-puts "scan: [llength $core_flops] clk flops on [llength $core_chains] chains, [llength $ring_flops] ring_clk flops on chain $ring_chain"
+puts "scan: [llength $core_flops] clk flops on [llength $core_chains] chains, [llength $ring_flops] ring_clk flops on chain $ring_chain,\
+    [dict size $tile_chain_registers] port registers on the tile chains"

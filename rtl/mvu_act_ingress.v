@@ -95,11 +95,14 @@ module mvu_act_ingress (
         end
     end
 
+    // The port register loads in every cycle in which act_ready is high, whether a beat is taken or not, so that
+    // the gate's enable comes from registers and not from the act_valid pin. While act_ready is high the port is
+    // empty or its beat moves to the split register at this edge, and act_valid_port_q marks the beats taken.
     wire port_clk;
 
     mvu_clock_gate u_port_gate (
         .clk       (clk),
-        .enable    (accept),
+        .enable    (act_ready),
         .scan_en   (scan_en),
         .gated_clk (port_clk)
     );

@@ -383,6 +383,23 @@ module mvu_top #(
 
     assign status = {passes_done, result_flags, framing_error_q, busy_q};
 
+    // tile scan chain port registers
+    // The far tiles sit up to 530 um from the scan pins, so every tile chain gets a register beside its
+    // scan_in pin and one beside its scan_out pin. The flow ties each one's SI to its D, which keeps it in
+    // its tile's chain in shift as in func, and each tile chain is two flops longer than the tile's own.
+    localparam TILE_SCAN_CHAINS = TILES * TILE_CHAINS;
+
+    reg  [TILE_SCAN_CHAINS-1:0] scan_in_port_q;
+    reg  [TILE_SCAN_CHAINS-1:0] scan_out_port_q;
+    wire [TILE_SCAN_CHAINS-1:0] tile_scan_out;
+
+    always @(posedge clk) begin
+        scan_in_port_q <= scan_in[TILE_SCAN_CHAINS-1:0];
+        scan_out_port_q <= tile_scan_out;
+    end
+
+    assign scan_out[TILE_SCAN_CHAINS-1:0] = scan_out_port_q;
+
     // tiles and their weight memories
     wire [31:0] group_addr;
 
@@ -430,8 +447,8 @@ module mvu_top #(
                 .drn_lane  (column_drn_lane[2 * COLUMN +: 2]),
                 .drn_data  (tile_drn_data[37 * tile +: 37]),
                 .scan_en   (scan_en),
-                .scan_in   (scan_in[TILE_CHAINS * tile +: TILE_CHAINS]),
-                .scan_out  (scan_out[TILE_CHAINS * tile +: TILE_CHAINS])
+                .scan_in   (scan_in_port_q[TILE_CHAINS * tile +: TILE_CHAINS]),
+                .scan_out  (tile_scan_out[TILE_CHAINS * tile +: TILE_CHAINS])
             );
         end
     endgenerate
@@ -466,6 +483,6 @@ module mvu_top #(
     endgenerate
 
     // the top's own chains are stitched after synthesis
-    assign scan_out[SCAN_CHAINS-1:TILES*TILE_CHAINS] = {TOP_CHAINS{1'b0}};
+    assign scan_out[SCAN_CHAINS-1:TILE_SCAN_CHAINS] = {TOP_CHAINS{1'b0}};
 
 endmodule

@@ -88,11 +88,15 @@ module mvu_weight_ingress (
         end
     end
 
+    // The port register loads in every cycle in which wgt_ready is high, whether a beat is taken or not, so that
+    // the gate's enable comes from registers and not from the wgt_valid pin. While wgt_ready is high the staging
+    // register is free or is being written, so the port never holds a beat then, and wgt_valid_port_q marks the
+    // beats that were taken.
     wire port_clk;
 
     mvu_clock_gate u_port_gate (
         .clk       (clk),
-        .enable    (accept),
+        .enable    (wgt_ready),
         .scan_en   (scan_en),
         .gated_clk (port_clk)
     );

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Scan shift simulation of a stitched database or netlist
-# A level with macros also needs MACRO_LEFS, and BLOCK_MODELS for their Verilog.
+# A level with macros also needs MACRO_LEFS and BLOCK_MODELS for the Verilog of macros without chains,
+# and SCAN_BLOCKS for the databases or netlists of the hardened blocks that its chains run through.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -32,20 +33,34 @@ rm -rf "$out"
 mkdir -p "$out"
 export OUT_DIR=$out DESIGN=$design
 
-# netlist
-case "$input" in
-    *.odb)
-        export NETLIST=$out/netlist.v
-        cat > "$out/write_netlist.tcl" <<EOF
-read_db $input
-write_verilog -remove_cells {FILLER* TAPCELL* DECAP*} $NETLIST
+# netlists of the design and of its hardened blocks
+netlist_of() {
+    local source=$1 netlist=$2
+    [ -f "$source" ] || fail "$source missing"
+    case "$source" in
+        *.odb)
+            cat > "$netlist.tcl" <<EOF
+read_db $source
+write_verilog -remove_cells {FILLER* TAPCELL* DECAP*} $netlist
 EOF
-        openroad -no_splash -exit -threads 2 "$out/write_netlist.tcl" > "$out/write_netlist.log" 2>&1 \
-            || { tail -5 "$out/write_netlist.log"; fail "netlist not written"; }
-        ;;
-    *.v) export NETLIST=$input ;;
-    *) fail "$input is neither .odb nor .v" ;;
-esac
+            openroad -no_splash -exit -threads 2 "$netlist.tcl" > "$netlist.log" 2>&1 \
+                || { tail -5 "$netlist.log"; fail "netlist of $source not written"; }
+            echo "$netlist"
+            ;;
+        *.v) echo "$source" ;;
+        *) fail "$source is neither .odb nor .v" ;;
+    esac
+}
+
+NETLIST=$(netlist_of "$input" "$out/netlist.v") || { echo "$NETLIST"; exit 1; }
+BLOCK_NETLISTS=
+index=0
+for source in ${SCAN_BLOCKS:-}; do
+    netlist=$(netlist_of "$source" "$out/block_$index.v") || { echo "$netlist"; exit 1; }
+    BLOCK_NETLISTS="$BLOCK_NETLISTS $netlist"
+    index=$((index + 1))
+done
+export NETLIST BLOCK_NETLISTS
 
 # chains, traced through the netlist
 openroad -no_splash -exit -threads 2 scripts/scan_trace.tcl > "$out/trace.log" 2>&1 || trace_status=$?
@@ -60,9 +75,9 @@ yosys -q -l "$out/cells.log" -p "read_liberty -ignore_miss_func $libraries; writ
 
 # simulation
 iverilog -g2012 -I "$out" -s mvu_scan_tb -o "$out/scan.vvp" tb/mvu_scan_tb.v tb/models/icg_model.v "$out/cells.v" "$NETLIST" \
-    ${BLOCK_MODELS:-} \
+    $BLOCK_NETLISTS ${BLOCK_MODELS:-} \
     > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; fail "testbench build"; }
-timeout 1800 vvp -n "$out/scan.vvp" > "$out/run.log" 2>&1 || fail "simulation stopped (status $?)"
+timeout 3600 vvp -n "$out/scan.vvp" > "$out/run.log" 2>&1 || fail "simulation stopped (status $?)"
 sed -n '/^chain /,/^SCAN_SHIFT/p' "$out/run.log"
 grep -q "^SCAN_SHIFT" "$out/run.log" || { tail -5 "$out/run.log"; fail "simulation gave no verdict"; }
 grep -q "^SCAN_SHIFT PASS" "$out/run.log"

@@ -8,6 +8,11 @@ foreach lef [split [string trim $::env(MACRO_LEFS)]] {
     read_lef $lef
 }
 read_verilog $::env(NETLIST)
+# A hardened block with scan chains is read from its own netlist, which the
+# link flattens into the design, so its chains are traced flop by flop.
+foreach netlist [split [string trim $::env(BLOCK_NETLISTS)]] {
+    read_verilog $netlist
+}
 link_design $::env(DESIGN)
 set block [ord::get_db_block]
 set max_length $::env(SCAN_MAX_LENGTH)
@@ -15,6 +20,16 @@ set max_length $::env(SCAN_MAX_LENGTH)
 set failures {}
 proc plain {name} {
     return [string map {\\ {}} $name]
+}
+
+# Hierarchical reference to an instance of the flattened design. An unescaped
+# slash separates the levels, and each level is an escaped identifier.
+proc reference {name} {
+    set levels {}
+    foreach level [split [string map [list \\/ \x01] $name] /] {
+        lappend levels "\\[plain [string map [list \x01 /] $level]] "
+    }
+    return [join $levels .]
 }
 
 proc fail {message} {
@@ -89,7 +104,6 @@ foreach inst [$block getInsts] {
 
 # chains, from each scan_in port
 set chains {}
-set passing {}
 set on_chain [dict create]
 set ports [lsort -dictionary [lmap bterm [$block getBTerms] {
     if {![string match {scan_in\[*\]} [$bterm getName]]} continue
@@ -145,23 +159,7 @@ foreach port $ports {
     }
     if {$end eq "broken"} continue
     if {[string match {*/scan_in\[*\]} $end]} {
-        if {[llength $members] > 0} {
-            fail "$port: enters $end after [llength $members] flops"
-        }
-
-        # A block's chains are checked with the block. Here its scan_out pin of the
-        # same index must lead straight to this chain's scan_out.
-        regexp {^(.*)/scan_in\[(\d+)\]$} $end -> instance pin_index
-        set output [[$block findInst $instance] findITerm "scan_out\[$pin_index\]"]
-        set loads {}
-        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-            set loads [scan_loads [$output getNet] 0 0]
-        }
-        if {[llength $loads] != 1 || [lindex $loads 0 1] ne "scan_out\[$index\]"} {
-            fail "$port: [plain $instance]/scan_out\[$pin_index\] reaches [lrange $loads 0 3]"
-            continue
-        }
-        lappend passing [list $port [plain $end] "scan_out\[$index\]" $inversions [lindex $loads 0 2]]
+        fail "$port: enters [plain $end] after [llength $members] flops, and the block's netlist was not given"
         continue
     }
     if {$end ne "scan_out\[$index\]"} {
@@ -197,12 +195,8 @@ puts $report "port flops inversions first last"
 foreach chain $chains {
     puts $report $chain
 }
-foreach pair $passing {
-    lassign $pair port pin output inversions_in inversions_out
-    puts $report "$port passes through $pin to $output, inverted $inversions_in times in and $inversions_out times out"
-}
 close $report
-puts "scan_trace: [llength $chains] chains hold [dict size $on_chain] of [llength $flops] scan flops, [llength $passing] chains pass to blocks, [llength $gates] clock gates"
+puts "scan_trace: [llength $chains] chains hold [dict size $on_chain] of [llength $flops] scan flops, [llength $gates] clock gates"
 
 # testbench setup: chain table, design instance with every other input tied off,
 # and the forces that close every clock gate's functional enable
@@ -282,7 +276,7 @@ puts $setup "localparam GATES = [llength $gates];"
 puts $setup "task close_gates;"
 puts $setup "begin"
 foreach gate $gates {
-    puts $setup "    force dut.\\[plain $gate] .ENA = 1'b0;"
+    puts $setup "    force dut.[reference $gate].ENA = 1'b0;"
 }
 puts $setup "end"
 puts $setup "endtask"
