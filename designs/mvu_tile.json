@@ -55,7 +55,8 @@
       "+test=core_reset +seed=8 +reset_beat=700 +reset_offset_ps=250",
       "+test=ring_reset +seed=9",
       "+test=ring_update +seed=10",
-      "+test=framing +seed=11"
+      "+test=framing +seed=11",
+      "+test=reset_phase +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -414,9 +414,9 @@ The floorplan finds macros by master and by the first index in the instance path
    * - activation SRAM
      - ``u_act_mem.u_ram`` (the only SRAM without an index)
    * - input port registers
-     - ``u_weight_ingress.wgt_{data,last,valid}_port_q``, ``u_act_ingress.act_{data,bias,last,valid}_port_q``
+     - ``u_weight_ingress.wgt_{data,last,valid}_port_q``, ``u_act_ingress.act_{data,bias,last,valid}_port_q``, ``scan_in_port_q[i]``
    * - output port registers
-     - ``u_weight_ingress.wgt_ready_port_q``, ``u_act_ingress.act_ready_port_q``, ``u_collector.res_{data,last,valid}_port_q``
+     - ``u_weight_ingress.wgt_ready_port_q``, ``u_act_ingress.act_ready_port_q``, ``u_collector.res_{data,last,valid}_port_q``, ``scan_out_port_q[i]``
    * - ring port registers
      - ``u_ring.ring_word_q[31]`` takes ``ring_in``, ``u_ring.ring_word_q[0]`` drives ``ring_out``
    * - synchronizers
@@ -477,6 +477,11 @@ If the stream is aligned so that every beat meets its slot, every beat passes th
 ``wgt_ready`` is a register, set when the staging register will be empty in the next cycle or will be written in it.
 It therefore falls only when the writer has caught up with rows still to be read.
 
+The port register loads in every cycle in which ``wgt_ready`` is high, whether a beat is taken or not, and ``wgt_valid_port_q`` marks the cycles that took one.
+Its clock gate is thus enabled from registers and not from the ``wgt_valid`` pin.
+The gate is clocked about 250 ps ahead of the registers it feeds, and with the enable taken from the pin the path missed setup at SS by 58.7 ps in run top_04.
+The extra loads are harmless because a high ``wgt_ready`` means that the staging register is free or is being written, so the port never holds a beat that must be kept.
+
 Activation memory
 ~~~~~~~~~~~~~~~~~
 
@@ -484,6 +489,8 @@ The split register writes the lower row of a beat and then the upper row, in fre
 A half is written whole, then marked full together with whether its block ends a pass (``act_last`` on its 64th row beat).
 The sequencer reads a half only when it is full and frees it after the window of row 127.
 ``act_ready`` is set when the port register or the split register will be free in the next cycle.
+As in the weight ingress, the port register loads in every cycle in which ``act_ready`` is high, so that its clock gate is enabled from registers and not from the ``act_valid`` pin.
+A high ``act_ready`` means that the port register is empty or hands its beat to the split register at that edge.
 Every row beat needs two of the three write slots in a window, so the port takes about one beat in 2.6 cycles (the 64 row beats of a block in 167 cycles in simulation) and never took more than two beats in any four cycles, inside the three that the interface allows.
 
 Passes
@@ -1064,11 +1071,19 @@ Cells and nets are derated by 5% each way, and the SRAM, which has a typical vie
 
 The place and route flow sets ``TOP_TEST_FREE``, which leaves ``scan_en`` free so that repair buffers it and sees the shift paths.
 Its paths then get six core periods, because ``scan_en`` changes only around shift.
+The interface document states this as a rule for the tester (section Ports), and the scan shift testbench asserts it.
 
 Scan chains
 ^^^^^^^^^^^
 
-The 128 tile chains pass straight through the top.
+Each of the 128 tile chains passes through two registers of the top, ``scan_in_port_q[i]`` beside its ``scan_in`` pin and ``scan_out_port_q[i]`` beside its ``scan_out`` pin.
+They run on ``clk`` without reset.
+The far tiles sit up to 530 um from the west edge, and the scan ports are timed at 40% of the period in ``func`` as well, so a chain wired straight to its tile missed setup by up to 48.0 ps after the clock tree of run top_04.
+The stitch ties the ``SI`` of each of these registers to the net on its ``D``, so the register shifts its chain's data in ``shift`` exactly as it passes it in ``func``, and it joins none of the top's own chains.
+A tile chain is therefore two flops longer at the top than in the tile, 298 or 299.
+Its polarity does not change, because the inverter after each register's ``QN`` belongs to the function and serves the shift path as well.
+Synthesis renames the output register after its port (``scan_out[i]``), so the stitch finds both registers from the pins through the port buffers and inverters, not by name.
+
 The top's own flops go on the 12 chains that the RTL leaves unconnected (``scan_in[139:128]``), stitched by location after global placement.
 The ``clk`` flops are cut into 11 bands of equal count from south to north, and each chain runs west to east through its band, from its ``scan_in`` pin to its ``scan_out`` pin.
 The ``ring_clk`` flops form the last chain, so ``scan_in[139]`` and ``scan_out[139]`` are timed against ``ring_clk`` (40% of 10 ns).
@@ -1081,7 +1096,7 @@ Test
 Scan is full and multiplexed. Chains hold at most 500 flip-flops, are stitched by placement and never end on a synchronizer's first stage.
 The ``ring_clk`` flip-flops form a chain of their own.
 In ``shift`` mode ``clk`` runs at 10 ns, ``scan_mode`` bypasses the reset synchronizers and every clock gate is held open by ``scan_en`` on its test enable.
-Each tile has eight chains (``TILE_CHAINS``), each wired to its own pair of top scan ports, and the top has 11 chains on ``clk`` and one on ``ring_clk``.
+Each tile has eight chains (``TILE_CHAINS``), each reaching its own pair of top scan ports through a port register at either end, and the top has 11 chains on ``clk`` and one on ``ring_clk``.
 So ``N`` = 16 x 8 + 12 = 140.
 
 Verification
@@ -1090,11 +1105,21 @@ Verification
 The reference model (``model/mvu_model.py``) is the arbiter of every result bit.
 It computes each fused operation exactly with integers and rounds once, and a second implementation in the way the hardware works is compared with it on 323,212 directed and random operands by ``model/check_model.py``.
 The generator ``model/gen_cases.py`` writes the streams and expected results of five scenarios into ``tests/cases/``.
-The directed scenario (``ieee``) is checked at generation to show each of 44 arithmetic events in the final results of every one of the 64 lane instances.
+The directed scenario (``ieee``) is checked at generation to show each of 68 arithmetic events in the final results of every one of the 64 lane instances.
+Two of its seven passes exercise the lane's datapath rather than a rule of IEEE 754.
+In one, every lane normalizes by each count from 0 to 25 places, which is every count that L3 can apply to a nonzero sum.
+In the other, every lane takes an infinite weight and keeps the infinity to its result, because the NaN weights of the first pass meet contexts that are already infinite. It also adds an infinity of the same sign to an infinite context, which must not raise invalid.
 
 The top-level testbench (``tb/mvu_tb.sv``) drives the streams from those files with seeded valid and ready timing and compares every result beat exactly.
 Its runs and the design review findings they cover are listed in the design review table.
 The tile is tested where it stands, inside the top.
+
+The run ``reset_phase`` covers a case that the other runs do not reach.
+A core reset leaves the L3 registers of every lane holding the operation that was in L3, with its valid cleared.
+In normal traffic the first operation of pass 0 replaces it before the biases of pass 1 arrive, so only bank 0 is preloaded in the meantime.
+If the weights arrive late, bank 1 is preloaded as well, and a write back that ignored its valid would overwrite one of its biases.
+The run uses the first four passes of ``ieee`` and resets four times during pass 3 (bank 1), one cycle later against the row windows each time, so that every token context is caught in L3 once.
+After each reset the weights wait until the biases of passes 0 and 1 are in, and the results of pass 1 show any overwritten bias.
 
 .. list-table::
    :header-rows: 1
@@ -1110,7 +1135,7 @@ The tile is tested where it stands, inside the top.
    * - insertion delay at the port registers, after the top's clock tree
      - the ``clk`` insertion at SS within the 400 ps budget, so that the port budgets hold for a chip tree that starts the macro early by that amount
    * - scan shift simulation
-     - a pattern shifted through every chain of the routed netlist arrives intact
+     - a pattern shifted through every chain of the netlist, through the tiles' own netlists at the top, arrives intact, and no ``clk`` edge comes within six periods of a change of ``scan_en``
    * - flat timing
      - both netlists with each tile's parasitics, at SS and FF in both modes
    * - Vt mix, channels, SRAM power

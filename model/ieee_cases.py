@@ -258,6 +258,41 @@ def signaling_bias_pass(rng):
     return PassBuilder(rng, payloads, mirror=True).build(random_weights=True)
 
 
+# Pass with every normalization distance
+#
+# The bias is -1.0. Adding 2**j and then -2**j brings a context back to
+# exactly -1.0, and the second sum cancels from 2**j - 1 down to 1.0, so the
+# leading zero count in L3 is j + 1. With j from 1 to 24 that gives every
+# count from 2 to 25, the largest that a nonzero sum can need. Adding -1.0
+# carries out of the adder (count 0), and adding -0.25 and then 0.25 gives a
+# count of 1. The four tokens share the work, and every lane runs it.
+
+def normalize_pass(rng):
+    builder = PassBuilder(rng, -1.0, mirror=True)
+    pairs = [(-1.0, 1.0), (-0.25, 0.25)] + [(2.0 ** j, -2.0 ** j) for j in range(1, 25)]
+    for first in range(0, len(pairs), TOKENS):
+        group = pairs[first:first + TOKENS]
+        for step in range(2):
+            acts = [pair[step] for pair in group] + [None] * (TOKENS - len(group))
+            builder.add(acts, 1.0)
+    return builder.build()
+
+
+# Pass with infinite weights
+#
+# Every lane takes an infinite weight, with a finite nonzero activation in
+# each token, and tokens 0 and 3 then add an infinite activation of their
+# context's sign. Every context keeps its infinity to the end. A lane that
+# took the weight for a NaN would end in NaN, which the NaN weights of the
+# first pass cannot show, because their contexts are already infinite there.
+
+def infinite_weight_pass(rng):
+    builder = PassBuilder(rng, 1.0, mirror=True)
+    builder.add((1.0, -1.0, Bits(0x0001), Bits(0xFF7F)), INF)
+    builder.add((INF, None, None, -INF), 1.0)
+    return builder.build()
+
+
 def passes():
     rng = random.Random(505)
     result = [
@@ -266,6 +301,8 @@ def passes():
         tie_pass(rng),
         quiet_bias_pass(rng),
         signaling_bias_pass(rng),
+        normalize_pass(rng),
+        infinite_weight_pass(rng),
     ]
     missing = check(result)
     if missing:
@@ -296,9 +333,8 @@ PER_LANE = [
     "bias subnormal", "result subnormal",
     "tie to even down", "tie to even up", "guard only", "round only", "sticky only",
     "overflow", "tiny rounds to normal", "tiny rounds to normal with underflow", "tiny and exact",
-    "normalize by 2 to 3", "normalize by 4 to 7", "normalize by 8 to 15", "normalize by 16 or more",
-    "product far below acc", "acc far below product",
-]
+    "product far below acc", "acc far below product", "weight inf", "inf + inf",
+] + ["normalize by %d" % count for count in range(26)]
 
 ANY_LANE = [
     "act +inf", "act -inf", "weight +inf", "weight -inf", "acc +inf", "acc -inf",
@@ -372,10 +408,14 @@ def classify(acc, a16, w16, first, result):
     product_inf = "inf" in (act, weight) and not infinity_times_zero and act not in nan and weight not in nan
     if product_inf and context == "inf" and acc >> 31 != (a16 ^ w16) >> 15:
         events["inf - inf"] = ("value", "NV")
+    if product_inf and context == "inf" and acc >> 31 == (a16 ^ w16) >> 15:
+        events["inf + inf"] = VALUE
     if product_inf and context not in nan:
         for name, kind, bits in (("act", act, a16), ("weight", weight, w16)):
             if kind == "inf":
                 events["%s %sinf" % (name, "-" if bits >> 15 else "+")] = VALUE
+        if weight == "inf" and context != "inf":
+            events["weight inf"] = VALUE
     if context == "inf" and act in ("zero", "sub", "normal") and weight in ("zero", "sub", "normal"):
         events["acc %sinf" % ("-" if acc >> 31 else "+")] = VALUE
 
@@ -440,12 +480,7 @@ def classify(acc, a16, w16, first, result):
         width = 24
     if addend and distance >= 32 and distance % 32 < width + 4:
         events[smaller] = ("value", "NX")
-    normalize = leading_exp + 1 - max(top + 127, 1)
-    for low, high in ((2, 3), (4, 7), (8, 15)):
-        if low <= normalize <= high:
-            events["normalize by %d to %d" % (low, high)] = VALUE
-    if normalize >= 16:
-        events["normalize by 16 or more"] = VALUE
+    events["normalize by %d" % (leading_exp + 1 - max(top + 127, 1))] = VALUE
 
     # overflow
     if raised & OF:

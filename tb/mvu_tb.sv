@@ -21,6 +21,8 @@ module mvu_tb;
   localparam int WEIGHT_GAP = 1500;
   localparam int FIRST_RESULT_STALL = 800;
   localparam int MAX_FAILURES = 3;
+  localparam int RESET_PHASES = 4;
+  localparam int PRELOAD_MARGIN = 50;
 
   // Ports
   logic clk = 1'b0;
@@ -776,6 +778,10 @@ module mvu_tb;
         rate[ACTIVATIONS] = 12;
         rate[RESULTS] = 12;
       end
+      "reset_phase": begin
+        scenario = "ieee";
+        rate[RESULTS] = 12;
+      end
       default: begin
         fail({"unknown test ", test_name});
         $display("BENCH FAIL");
@@ -798,6 +804,20 @@ module mvu_tb;
       expected_framing = 1'b1;
     end
 
+    // Only the first four passes, two on each bank
+    if (test_name == "reset_phase") begin
+      if (pass_count < 4) begin
+        fail($sformatf("test %s needs four passes, case %s has %0d", test_name, scenario, pass_count));
+        $display("BENCH FAIL");
+        $finish;
+      end
+      weight_count = BLOCK_BEATS * (first_block_of_pass[3] + blocks_in_pass[3]);
+      if (pass_count > 4)
+        activation_count = first_activation_of_pass[4];
+      result_count = 4 * PASS_RESULTS;
+      pass_count = 4;
+    end
+
     // Stream limits
     weight_limit = weight_count;
     activation_limit = activation_count;
@@ -806,6 +826,8 @@ module mvu_tb;
       $display("BENCH FAIL");
       $finish;
     end
+    if (test_name == "reset_phase")
+      weight_limit = 0;
     if (test_name == "ieee")
       weight_limit = BLOCK_BEATS * blocks_in_pass[0];
     if (test_name == "ring_update") begin
@@ -868,6 +890,31 @@ module mvu_tb;
         check_status(word, capture, 1'b0);
         if (word[31:16] != 0 || word[14:9] != 0)
           fail($sformatf("status after core reset not cleared: %08h", word));
+        finish_run();
+      end
+
+      // A core reset leaves each lane's L3 registers holding an operation with
+      // its valid cleared. The weights wait after each reset until the biases
+      // of passes 0 and 1 are in, so bank 1 is preloaded under that operation.
+      // The resets fall one cycle apart against the row windows of pass 3.
+      "reset_phase": begin
+        for (int phase = 0; phase <= RESET_PHASES; phase++) begin
+          wait (activation_sent >= first_activation_of_pass[2]);
+          repeat (PRELOAD_MARGIN) @(posedge clk);
+          $display("weights released with %0d activation beats taken, at cycle %0d", activation_sent, cycle);
+          weight_limit = weight_count;
+          if (phase == RESET_PHASES)
+            break;
+
+          wait (passes_done == 2 && offer_seen);
+          repeat (phase) @(posedge clk);
+          #(reset_offset_ps / 1000.0) rst_n = 1'b0;
+          weight_limit = 0;
+          $display("rst_n low at %0.3f ns, %0d cycles after the first result of pass 2 was offered",
+                   $realtime, cycle - first_offer[2]);
+          repeat (5) @(posedge clk);
+          #(0.37 * period_ns) rst_n = 1'b1;
+        end
         finish_run();
       end
 
