@@ -11,3 +11,4 @@ tile_07,mvu_tile,GDS (routed and filled),98.4,0.0,164.8,7.2,0,0,3172.1,26158,til
 top_03,mvu_top,detailed placement,3.6,0.0,-,7.9,-,not routed,2569.5,16223,top_03.rst
 top_04,mvu_top,clock tree,-58.7,-301.3,-,7.7,-,not routed,3122.8,22352,top_04.rst
 top_05,mvu_top,global route (before repair),-129.8,-3522.3,-,-129.7,0,not routed,3122.8,22352,top_05.rst
+tile_08,mvu_tile,GDS (routed and filled; SIGNOFF PASS),141.4,0.0,169.2,3.9,0,0,3170.3,26131,tile_08.rst
