@@ -232,3 +232,338 @@ After the cleanup stage of run tile_07 removed the scan tie-off cells, ``scripts
 
     scan_trace: 8 chains hold 2371 of 2371 scan flops, 0 chains pass to blocks, 53 clock gates
     SCAN_SHIFT PASS: 8 chains, 658 cycles at 10 ns, 53 clock gates held closed, seed 1
+
+Top floorplan check
+-------------------
+
+``scripts/check_top_floorplan.tcl`` holds a placed or routed ``mvu_top`` database to its floorplan, and ``make check-top-floorplan`` runs it on ``build/mvu_top/final.odb`` (``TOP_FLOORPLAN_DB`` names another database).
+It finds the tiles and SRAMs by master and first index, as the floorplan does, and prints one PASS or FAIL line per item.
+The die size is derived again from the tile and SRAM sizes and the make variables of the floorplan, so it follows the tile when the tile changes.
+The check fails on any FAIL line, on a database that is missing or unreadable, and on one without tiles.
+The signal wires are checked only on a routed database. On a placed one a NOTE line says that they were not checked.
+
+It was run with two threads on a copy of ``build/mvu_top/3_place.odb`` and took about 5 s:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 55 20
+
+   * - item
+     - figure
+     - result
+   * - tiles, rows, orientation
+     - 16 tiles, north row R0 at y 147.150 um, south row MX at y 0.270 um
+     - pass
+   * - channels
+     - 14 channels, all 4.320 um wide (widest 4.320 um), no cells in them, limit 10 um
+     - pass
+   * - SRAMs
+     - 17 in the spine (y 84.510 to 147.150 um), north tiles' SRAMs MY, south tiles' R0, activation SRAM MY west of the columns, no overlap
+     - pass
+   * - outline
+     - die 576.288 x 231.660 um, as derived
+     - pass
+   * - utilization
+     - 16,223 cells of 2,569 um2, 8.2% of the rows and 6.3% of the core outside the macros, below the placement density of 60%
+     - pass
+   * - pin sides
+     - ``wgt_*`` (259) and ``act_*`` (132) west, ``res_*`` (259) east, ``ring_*`` (6) north above the west end, ``clk`` 0.234 um below the spine axis (window 0.5 um), ``scan_in`` west, ``scan_out`` east, ``scan_en`` and ``scan_mode`` west above the spine, none south, all on M4 and M5
+     - pass
+   * - supply grid
+     - straps of both nets on M8 and M9
+     - pass
+   * - supply pins
+     - on M1, M2, M6, M8 and M9
+     - fail
+   * - routing
+     - set to M2 to M7 in the database, no signal wire yet
+     - pass, wires not checked
+
+The one miss is real. pdngen makes a pin of every rail and strap end that meets the die edge, so ``VDD`` and ``VSS`` have short pins on M1, M2, M6 and M8 besides their M9 straps.
+The tile's grid stage rebuilds its supply pins from its M6 shapes alone, but the top's grid stage keeps all of them, while the integration notes give the M9 straps as the macro's only supply pins.
+The fix belongs in the top's grid stage and is not made here.
+A scratch copy of the same database with each supply pin rebuilt from its M9 shapes passed all 23 items with exit status 0.
+
+Each bad input below was a scratch copy of the placed top, changed by a short odb script, and each also gave the supply-pin FAIL of the database it came from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - bad input
+     - result (exit status 2 from make in every case)
+   * - ``tiles[7]`` moved 8 um east
+     - ``FAIL channels: 14 channels, widest 12.320 um (tiles\[6\].u_tile and tiles\[7\].u_tile), narrowest 4.320 um``
+   * - ``tiles[10]`` turned to R0 in place
+     - ``FAIL tile_orientation: north row R0, south row MX, 1 wrong (tiles[10] R0)``
+   * - ``clk`` moved 3 um north and ``res_data[0]`` moved to the west edge
+     - ``FAIL pins_clock_reset: ... (clk 2.766 um off the spine axis)`` and ``FAIL pins_results: 259 pins, target the east edge (res_data[0] on west)``
+   * - one wire of ``wgt_data[0]`` on M8
+     - ``FAIL signal_wires: 1 routed nets, highest wire on M8, 1 above M7 (wgt_data[0])``
+   * - the same wire on M5
+     - ``signal_wires`` passes
+   * - every tile removed
+     - ``FAIL tiles: 0 mvu_tile instances, target 16``, and the check stops
+   * - a database that does not exist, and one cut short
+     - ``FAIL database: ... missing`` and ``FAIL database: ... unreadable: ORD-0054``
+   * - ``openroad`` not on the ``PATH``
+     - ``openroad: command not found``, exit status 2
+
+The signal-wire part has been run only on these scratch copies, because no routed top exists yet.
+
+Flat timing, port register clock and accumulate loop
+----------------------------------------------------
+
+``scripts/flat_timing.tcl`` times ``mvu_top`` flat in sta.
+It reads the top netlist and the routed tile netlist and links ``mvu_top``, so all 16 ``tiles[t].u_tile`` are the tile's own module with its own clock tree and the paths start and end at the real tile flops.
+The tile's SPEF is read once for each instance with ``read_spef -path tiles[t].u_tile``, then the top's SPEF. The SRAMs stay Liberty models.
+Each session loads one corner (the flow's SS or FF Liberty list and the SRAM's typical view) and one mode, and reads ``constraints/mvu_top.sdc`` with ``clock_tree_built`` set, so the clocks are propagated and the budgets count from the mean arrival as in sign-off.
+Note that in the flat view this mean covers the tile flops too.
+In the session at SS in ``func`` each tile also gets the accumulate loop as a path group of its own (``loop_0`` to ``loop_15``), built from the tile flow's ``LOOP_REGISTERS`` patterns inside that tile.
+
+``scripts/port_clock.tcl`` reads the top database in OpenROAD at SS with the tile and SRAM as Liberty views, as sign-off times the top, and measures the ``clk`` arrival at every port register.
+The port registers are those the flow finds at the ends of the port paths (``flow/top_port_registers.tcl``), together with every register named ``*_port_q*``.
+Each one's offset is taken from the mean over all the top's ``clk`` registers, the reference of the port budgets.
+Only the offset decides. The insertion delay at the port registers is printed against the specification's 400 ps budget in a NOTE line, because that budget is a known miss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - target
+     - runs
+     - fails on
+   * - ``make flat-timing``
+     - ``flat-timing-SS-func``, ``-SS-shift``, ``-FF-func`` and ``-FF-shift``, one sta session each, the first with the loop groups
+     - a negative or missing setup or hold WNS or TNS, an unconstrained endpoint in ``func``, a path report without a path, and every input fault below
+   * - ``make flat-loop``
+     - the session at SS in ``func`` with the loop groups only
+     - a negative or missing loop slack, a loop pattern that matches nothing in a tile, and every input fault below
+   * - ``make port-clock``
+     - one OpenROAD session at SS in ``func``
+     - a port register farther than 5% of the period (58.8 ps) from the mean, a missing input, a constraint that does not read clean
+
+The input faults of a flat session are a missing file, a SPEF whose ``*DESIGN`` is not its level, a tile count other than 16 or a tile left as a black box, any warning from ``read_spef``, a constraint that does not read clean, and a tile with an unannotated driver whose net stays inside the tile and has a load.
+Each verdict line reads ``FLAT_TIMING``, ``ACCUMULATE_LOOP`` or ``PORT_CLOCK`` with PASS or FAIL, and make stops with a FAIL line also when the tool itself ends badly or cannot be found.
+The defaults point at the final builds, so the sign-off run needs no settings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - variable
+     - default
+     - meaning
+   * - ``FLAT_TOP_NETLIST``, ``FLAT_TOP_SPEF``
+     - ``build/mvu_top/final.v``, ``final.spef``
+     - top netlist and parasitics, an empty SPEF times the top's nets without wires
+   * - ``FLAT_TILE_NETLIST``, ``FLAT_TILE_SPEF``
+     - ``build/mvu_tile/final.v``, ``final.spef``
+     - tile netlist, and the SPEF read for every tile
+   * - ``FLAT_TILES``
+     - 16
+     - tiles expected
+   * - ``FLAT_DIR``
+     - ``build/flat_timing``
+     - figures (``CORNER_MODE.txt``), worst paths, annotation, logs
+   * - ``PORT_CLOCK_DB``, ``PORT_CLOCK_SPEF``
+     - ``build/mvu_top/final.odb``, ``final.spef``
+     - top database and parasitics, an empty SPEF for none
+   * - ``PORT_CLOCK_OFFSET_PCT``, ``PORT_CLOCK_INSERTION_PS``
+     - 5, 400
+     - offset limit in percent of the period, insertion budget (printed only)
+   * - ``PORT_CLOCK_DIR``, ``PORT_CLOCK_MODE``
+     - ``build/flat_port_clock``, ``func``
+     - report folder and mode
+   * - ``CHECK_THREADS``
+     - 3
+     - threads of each session
+
+Development inputs
+~~~~~~~~~~~~~~~~~~
+
+No routed top exists yet, so the checks ran on two pairs of copies, each a routed tile (``final.v``, ``final.spef``, ``final.odb`` and its views) and a top clock tree database (``4_cts.odb``).
+Pair A is the tile of run tile_07 with the top of run top_04. Pair B is the tile and the top's clock tree as they were rebuilt afterwards, with 141.4 ps of setup and 169.2 ps of loop slack in the tile's own report.
+The top netlist was written from each database with ``write_verilog``, and the top was timed without a SPEF or estimated parasitics::
+
+    make -j3 -k flat-timing CHECK_THREADS=1 FLAT_TOP_NETLIST=.../4_cts.v FLAT_TOP_SPEF= \
+        FLAT_TILE_NETLIST=.../final.v FLAT_TILE_SPEF=.../final.spef
+    make port-clock PORT_CLOCK_DB=.../4_cts.odb PORT_CLOCK_SPEF= TILE_LIB_SS=.../mvu_tile_ss.lib
+
+Because the top's nets have no wires, none of these figures is the macro's timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pair, corner, mode
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - hold TNS (ps)
+     - unconstrained
+     - result
+     - time
+   * - A, SS, ``func``
+     - 98.3
+     - 0.0
+     - -57.5
+     - -39,133.3
+     - 1
+     - fail
+     - 535 s
+   * - A, SS, ``shift``
+     - 607.0
+     - 0.0
+     - 4.5
+     - 0.0
+     - 53,541 (not judged)
+     - pass
+     - 261 s
+   * - A, FF, ``func``
+     - 362.4
+     - 0.0
+     - -63.5
+     - -73,526.4
+     - 1
+     - fail
+     - 360 s
+   * - A, FF, ``shift``
+     - 775.0
+     - 0.0
+     - -16.7
+     - -1,981.1
+     - 53,541 (not judged)
+     - fail
+     - 234 s
+   * - B, SS, ``func``
+     - 141.4
+     - 0.0
+     - -87.7
+     - -43,074.5
+     - 1
+     - fail
+     - 526 s
+   * - B, SS, ``shift``
+     - 584.1
+     - 0.0
+     - -7.7
+     - -21.6
+     - 53,589 (not judged)
+     - fail
+     - 216 s
+   * - B, FF, ``func``
+     - 391.0
+     - 0.0
+     - -77.1
+     - -70,507.2
+     - 1
+     - fail
+     - 323 s
+   * - B, FF, ``shift``
+     - 763.6
+     - 0.0
+     - -15.6
+     - -789.8
+     - 53,589 (not judged)
+     - fail
+     - 268 s
+
+Every tile was annotated in every session, with no SPEF warning.
+The worst setup path lies inside tile 0 (``lanes[1].lane/w_significand[4]`` to ``t3_exp``), and it agrees with the tile's own figure to 0.1 ps in both pairs.
+The worst hold path in ``func`` is the write data of a weight SRAM, for example from ``u_weight_ingress.wgt_data_port_q[101]`` to ``tiles[1].u_wgt_mem.u_ram/wd_in[37]`` in pair A.
+The flow's own reports of the same databases, with placement parasitics and the tile as its Liberty view, give a hold WNS of 16.1 ps (A) and 11.7 ps (B) at SS, so these misses come from the missing wires.
+In ``shift`` at FF the worst hold of both pairs runs from a spine register into a tile port register, a path that only the flat view times through the tile's own tree. From pair A::
+
+    tiles[3].u_tile/t1_drn_valid$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L)  267.6  250.9  -16.7 (VIOLATED)
+    tiles[4].u_tile/t1_drn_valid$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L)  267.6  251.2  -16.4 (VIOLATED)
+
+The accumulate loop gave the tile's own figure in each of the 16 tiles, 164.8 ps in pair A and 169.2 ps in pair B, ending at ``lanes[0].lane/l2_magnitude[22]`` in every tile of pair A.
+
+The port register clock passed on both pairs, in 13 to 20 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - pair A
+     - pair B
+   * - ``clk`` registers in the mean, mean arrival
+     - 4,114, 313.6 ps
+     - 4,370, 345.9 ps
+   * - port registers
+     - 591 (611 cells on port paths, less 20 clock gates and tiles)
+     - 847 (848 cells, less 1)
+   * - offset from the mean, limit 58.8 ps
+     - -46.7 to 41.2 ps
+     - -57.9 to 35.7 ps
+   * - insertion at the port registers, mean and latest
+     - 287.0 ps, 354.7 ps
+     - 329.8 ps, 381.6 ps
+   * - result
+     - pass
+     - pass
+
+The flow's own reports put the port registers at 573.3 ps (A) and 623.3 ps (B) with placement parasitics, so these insertion figures say nothing about the 400 ps budget until the routed top is timed.
+The worst offset of pair B, at ``u_act_ingress.act_data_port_q``, lies 0.9 ps inside the limit.
+
+Two findings at the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In both pairs the one unconstrained endpoint in ``func`` is the first stage of the core reset synchronizer (``u_core_reset_sync.u_sync.sync_stage1_q``).
+``rst_n`` has a ``set_max_delay`` and no input delay, and sta times no path from a port without an arrival.
+OpenROAD on the top database alone lists the same endpoint, so it is not an effect of the flat view, and the constraints have to change for ``flat-timing`` to pass in ``func``.
+
+In ``shift``, 53,541 endpoints (pair A) have no timed path. They are the D and SI pins of the flops behind clock gates, in the tiles and at the top, and the output ports fed from them.
+On the one gate we looked at (``u_weight_ingress.u_stage_gate``) the clock reaches GCLK and SE is at 1, but no path starts or ends at the flops behind it.
+OpenROAD on the top alone lists 5,317 such endpoints in ``shift`` against 1 in ``func``.
+We did not find the cause, so in ``shift`` the count is reported and does not decide, and the shift paths through gated flops are not timed by these sessions.
+
+Checks on bad inputs
+~~~~~~~~~~~~~~~~~~~~
+
+Every bad input was a scratch copy based on pair A, and make ended with status 2 in every case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - check
+     - bad input
+     - result
+   * - ``flat-loop``
+     - the defaults, with no routed top in ``build/mvu_top``
+     - ``FAIL TOP_NETLIST build/mvu_top/final.v missing``
+   * - ``flat-loop``
+     - a SPEF of ``mvu_top`` given as the tile's
+     - ``FAIL ... is for mvu_top, not mvu_tile``
+   * - ``flat-loop``
+     - the tile SPEF cut after 13,066 of its 26,135 nets
+     - ``FAIL tiles[0].u_tile: 13026 drivers without parasitics``, the same for every tile, then ``FAIL 16 tiles not annotated`` (118 s)
+   * - ``flat-loop``
+     - ``LOOP_REGISTERS`` with ``lanes*.lane/l4_*`` added
+     - ``FAIL tiles[0].u_tile: loop pattern lanes*.lane/l4_* matches nothing``, the same for every tile (175 s)
+   * - ``flat-timing-SS-func``
+     - the SDC with the ``func`` period set to 1,000 ps
+     - ``setup_wns_ps -77.7`` and ``loop_wns_ps_tile_N -11.2`` in every tile, ``FLAT_TIMING FAIL`` and ``ACCUMULATE_LOOP FAIL at SS in func: 16 faults``
+   * - ``flat-loop``, ``port-clock``
+     - a ``PATH`` without the tools
+     - ``FAIL sta ended with status 127``, ``FAIL openroad ended with status 127``
+   * - ``port-clock``
+     - the defaults, with no routed top
+     - ``FAIL PORT_CLOCK_DB build/mvu_top/final.odb missing``
+   * - ``port-clock``
+     - the tile's SPEF given as the top's
+     - ``FAIL ... is not a SPEF of mvu_top``
+   * - ``port-clock``
+     - ``PORT_CLOCK_OFFSET_PCT=3`` (35.3 ps)
+     - ``PORT_CLOCK FAIL: 259 of 591 port registers beyond 35.3 ps of the mean``
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+The top's SPEF has been read only once, a global-route SPEF written from the same clock tree database for this test (``estimate_parasitics -global_routing -spef_file``).
+That session failed on 40 ``read_spef`` warnings about pins of a delay buffer (``pin clk_regs_delay_0:2 not found``), so the reading of the final extraction is still to be seen.
+It also showed a limit of sta. A net that crosses a tile port keeps the wire of one level only, because the two SPEFs are not joined at the port, so its driver stays partly annotated with both SPEFs read (2,487 drivers, against 2,486 without the top's SPEF).
+The report counts these drivers apart (``drivers_partly_annotated``, ``port_drivers_unannotated``), and the wires they miss are short next to the tile ports but are not in the delays.
+A session holds about 6 GB. In a trial session at SS in ``func``, reading the 16 copies of the 38 MB tile SPEF took about 190 s and reading the SDC about 210 s, most of it the mean clock arrival over some 42,000 registers.
+With three threads each, the four sessions of pair A took 1,606 s one after another. With ``make -j3`` and one thread each they took 536 s, so that is the way to run them.

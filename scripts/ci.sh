@@ -35,13 +35,35 @@ verdict() {
     return $status
 }
 
+# background job: name, process, output and command, reported once it ends
+finish() {
+    local name=$1
+    local job=$2
+    local out=$3
+    shift 3
+    echo "== $name: $*"
+    if wait "$job"; then
+        passed=$((passed + 1))
+        echo "   pass"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "   FAIL"
+        tail -n 40 "$out" | sed 's/^/   | /'
+    fi
+}
+
 # model and generated cases
 step model python3 model/check_model.py
 step cases bash -c 'python3 model/gen_cases.py && git diff --exit-code --stat -- tests/cases'
 
-# function groups, in the background while the tile is placed
+# function groups and coverage, in the background while the tile is placed
+# Coverage is a run of its own beside the function groups, so it needs its own folder:
+# signoff refuses a second run in a folder that is in use.
 verdict "$log/signoff_top_function.out" signoff/mvu_top.toml --only lock,design,bench,mutants &
 top_function=$!
+verdict "$log/signoff_top_coverage.out" signoff/mvu_top.toml --only coverage -j 2 --out build/signoff_cov &
+top_coverage=$!
 
 step tile_flow make ci-flow
 step floorplan make check-floorplan
@@ -50,16 +72,10 @@ step top_synth make synth-top
 step top_early bash -c 'signoff run signoff/mvu_top.toml --early build/mvu_top/synth.v'
 step tile_function signoff run signoff/mvu_tile.toml --only lock,design,bench
 
-echo "== top_function: signoff run signoff/mvu_top.toml --only lock,design,bench,mutants"
-if wait "$top_function"; then
-    passed=$((passed + 1))
-    echo "   pass"
-else
-    failed=$((failed + 1))
-    failures+=(top_function)
-    echo "   FAIL"
-    tail -n 40 "$log/signoff_top_function.out" | sed 's/^/   | /'
-fi
+finish top_function "$top_function" "$log/signoff_top_function.out" \
+    signoff run signoff/mvu_top.toml --only lock,design,bench,mutants
+finish top_coverage "$top_coverage" "$log/signoff_top_coverage.out" \
+    signoff run signoff/mvu_top.toml --only coverage -j 2 --out build/signoff_cov
 
 [ ${#failures[@]} -gt 0 ] && echo "failed: ${failures[*]}"
 echo "$passed passed, $failed failed"
