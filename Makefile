@@ -189,6 +189,20 @@ $(VIEWS)/mvu_tile.lef $(VIEWS)/mvu_tile_ss.lib $(VIEWS)/mvu_tile_ff.lib &: $(TIL
 	TILE_VIEWS=1 $(call run_openroad,flow/tile_views.tcl,$(TILE)/logs/10_views_ff.log)
 	cat $(REPORT_DIR)/10_views_SS.txt $(REPORT_DIR)/10_views_FF.txt
 
+# typical view, for the top's power at TT
+# Its stage is apart from the SS and FF views, so that they keep their stamp.
+export LIBS_TT_LVT := $(call asap7_libs,L,TT)
+export LIBS_TT_SLVT := $(call asap7_libs,SL,TT)
+tile-views: $(VIEWS)/mvu_tile_tt.lib
+$(TILE)/stamps/10_views_tt: $(TILE)/final.odb
+$(TILE)/stamps/10_views_tt: STAMP_INPUTS = $(TILE)/final.odb $(TILE)/final.spef flow/tile_views.tcl flow/constraints.tcl \
+	$(TILE_SDC) $(OPENROAD_SCRIPTS)
+$(VIEWS)/mvu_tile_tt.lib: $(TILE)/stamps/10_views_tt
+	mkdir -p $(VIEWS)
+	IN_DB=$(TILE)/final.odb SPEF=$(TILE)/final.spef CORNER=TT LIBERTY=$@ \
+	TILE_VIEWS=1 $(call run_openroad,flow/tile_views.tcl,$(TILE)/logs/10_views_tt.log)
+	cat $(REPORT_DIR)/10_views_TT.txt
+
 # checks
 check-floorplan: $(TILE)/4_global_place.odb
 	FLOORPLAN_DB=$(TILE)/2_floorplan.odb PLACED_DB=$(TILE)/4_global_place.odb \
@@ -206,3 +220,5 @@ clean-tile:
 FORCE:
 
 include flow/top.mk
+include flow/checks.mk
+include flow/signoff.mk

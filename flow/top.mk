@@ -56,6 +56,9 @@ TOP_PORT_LEAF_ADD ?= 3
 # tile tree buffer, and the repeater spacing of its wires (um)
 TOP_CTS_TILE_BUFFER ?= BUFx16f_ASAP7_75t_L
 TOP_CTS_TRUNK_STEP ?= 60
+# how far ahead of its target a tile branch is aimed at the tree stage, in ps
+# for every 100 um of branch
+TOP_TILE_CLOCK_EARLY ?= 8
 # hold margin in ps, for the routed parasitics
 TOP_HOLD_MARGIN ?= 10
 # ceiling on repair buffers, in percent of the cells
@@ -88,6 +91,7 @@ TOP_ENV = FLOW_DIR=$(CURDIR)/flow TOP_DIR=$(TOP_DIR) TOP_REPORTS=$(TOP_REPORTS) 
 	TOP_CTS_ROOT_BUFFER=$(TOP_CTS_ROOT_BUFFER) TOP_CTS_BUFFERS='$(TOP_CTS_BUFFERS)' \
 	TOP_CTS_DELAY_BUFFER=$(TOP_CTS_DELAY_BUFFER) TOP_CTS_DELAY_STEP=$(TOP_CTS_DELAY_STEP) \
 	TOP_CTS_TILE_BUFFER=$(TOP_CTS_TILE_BUFFER) TOP_CTS_TRUNK_STEP=$(TOP_CTS_TRUNK_STEP) \
+	TOP_TILE_CLOCK_EARLY=$(TOP_TILE_CLOCK_EARLY) \
 	TOP_PORT_SKEW=$(TOP_PORT_SKEW) TOP_PORT_LEAF_ADD=$(TOP_PORT_LEAF_ADD) \
 	TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT) \
 	TOP_ROUTING_ADJUSTMENT=$(TOP_ROUTING_ADJUSTMENT) \
@@ -205,9 +209,9 @@ runs/top_place.png: $(TOP_DIR)/3_place.odb flow/top_image.tcl
 
 # clock trees, and repair at SS and FF
 $(TOP_DIR)/stamps/4_cts: $(TOP_DIR)/3_place.odb
-$(TOP_DIR)/stamps/4_cts: STAMP_INPUTS = $(TOP_DIR)/3_place.odb flow/top_cts.tcl $(TOP_TIMING_SCRIPTS)
+$(TOP_DIR)/stamps/4_cts: STAMP_INPUTS = $(TOP_DIR)/3_place.odb flow/top_cts.tcl flow/top_tile_clock.tcl $(TOP_TIMING_SCRIPTS)
 $(TOP_DIR)/stamps/4_cts: STAMP_SETTINGS = $(TOP_CTS_ROOT_BUFFER) $(TOP_CTS_BUFFERS) $(TOP_CTS_DELAY_BUFFER) \
-	$(TOP_CTS_DELAY_STEP) $(TOP_CTS_TILE_BUFFER) $(TOP_CTS_TRUNK_STEP) $(TOP_PORT_SKEW) $(TOP_PORT_LEAF_ADD) $(TOP_HOLD_MARGIN) \
+	$(TOP_CTS_DELAY_STEP) $(TOP_CTS_TILE_BUFFER) $(TOP_CTS_TRUNK_STEP) $(TOP_TILE_CLOCK_EARLY) $(TOP_PORT_SKEW) $(TOP_PORT_LEAF_ADD) $(TOP_HOLD_MARGIN) \
 	$(TOP_HOLD_BUFFER_PERCENT)
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/stamps/4_cts
 	$(call top_stage,cts,4_cts,TOP_TEST_FREE=1)
@@ -216,9 +220,18 @@ $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/stamps/4_cts
 	@cat $(TOP_REPORTS)/4_cts_func.txt
 	@grep -H 'setup_wns\|hold_wns' $(TOP_REPORTS)/4_cts_shift.txt
 
+# tile clock branches balanced on a global route
+$(TOP_DIR)/stamps/5_1_balance: $(TOP_DIR)/4_cts.odb
+$(TOP_DIR)/stamps/5_1_balance: STAMP_INPUTS = $(TOP_DIR)/4_cts.odb flow/top_balance.tcl flow/top_tile_clock.tcl \
+	$(TOP_TIMING_SCRIPTS)
+$(TOP_DIR)/stamps/5_1_balance: STAMP_SETTINGS = $(TOP_ROUTING_ADJUSTMENT) $(TOP_CTS_DELAY_BUFFER) $(TOP_CTS_DELAY_STEP)
+$(TOP_DIR)/5_1_balance.odb: $(TOP_DIR)/stamps/5_1_balance
+	$(call top_stage,balance,5_1_balance,TOP_TEST_FREE=1)
+	@grep 'tile clock lead' $(TOP_DIR)/logs/5_1_balance.log
+
 # global route on M2 to M7, and repair on its parasitics
-$(TOP_DIR)/stamps/5_grt: $(TOP_DIR)/4_cts.odb
-$(TOP_DIR)/stamps/5_grt: STAMP_INPUTS = $(TOP_DIR)/4_cts.odb flow/top_grt.tcl $(TOP_TIMING_SCRIPTS)
+$(TOP_DIR)/stamps/5_grt: $(TOP_DIR)/5_1_balance.odb
+$(TOP_DIR)/stamps/5_grt: STAMP_INPUTS = $(TOP_DIR)/5_1_balance.odb flow/top_grt.tcl $(TOP_TIMING_SCRIPTS)
 $(TOP_DIR)/stamps/5_grt: STAMP_SETTINGS = $(TOP_ROUTING_ADJUSTMENT) $(TOP_HOLD_MARGIN)
 $(TOP_DIR)/5_grt.odb: $(TOP_DIR)/stamps/5_grt
 	$(call top_stage,grt,5_grt,TOP_TEST_FREE=1)

@@ -107,148 +107,170 @@ foreach iterm $sram_clock_pins {
         [[lindex $best 1] getName] [expr {[lindex $best 0] / double($dbu)}]]
 }
 
-# tile tree
-# The builder fails to characterize a tree for the 16 tile pins alone
-# (CTS-0065), so it is drawn here: a trunk along the spine axis from the clk
-# pin to the middle of the tile columns, then a binary tree that halves the
-# columns at each level, down to one buffer for the two tiles of a column.
-# Every wire of it longer than TOP_CTS_TRUNK_STEP gets repeaters, because the
-# routed wires were much slower than their estimate.
-set spine_y [expr {[[[$block findBTerm clk] getBBox] yMin]}]
-set buffer_master [[ord::get_db] findMaster $::env(TOP_CTS_TILE_BUFFER)]
-set buffer_count 0
-
-proc clock_buffer {input_net x y} {
-    upvar #0 block block buffer_master master buffer_count count
-    set inst [odb::dbInst_create $block $master clk_tiles_buf_$count]
-    set net [odb::dbNet_create $block clk_tiles_net_$count]
-    incr count
-    $net setSigType CLOCK
-    $inst setLocation [expr {int($x)}] [expr {int($y)}]
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $input_net
-    [$inst findITerm Y] connect $net
-    return $net
-}
-
-# A wire from a buffer at x0 to a load at x1 along the spine axis, with a
-# repeater every TOP_CTS_TRUNK_STEP; returns the net that reaches the load.
-proc clock_wire {net x0 x1} {
-    upvar #0 spine_y y dbu dbu
-    set step [expr {$::env(TOP_CTS_TRUNK_STEP) * $dbu * ($x1 > $x0 ? 1 : -1)}]
-    for {set x [expr {$x0 + $step}]} {abs($x1 - $x) > abs($step) / 2} {set x [expr {$x + $step}]} {
-        set net [clock_buffer $net $x $y]
-    }
-    return $net
-}
-
-proc pin_xy {iterm} {
-    set box [$iterm getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# The tree below a buffer at x that drives the net input_net.
-proc tile_tree {input_net x pins} {
-    upvar #0 spine_y spine_y
-    set sum 0
-    foreach iterm $pins {
-        set sum [expr {$sum + [lindex [pin_xy $iterm] 0]}]
-    }
-    set middle [expr {$sum / [llength $pins]}]
-    set net [clock_buffer [clock_wire $input_net $x $middle] $middle $spine_y]
-    if {[llength $pins] == 2 && [lindex [pin_xy [lindex $pins 0]] 0] == [lindex [pin_xy [lindex $pins 1]] 0]} {
-        foreach iterm $pins {
-            $iterm connect $net
-        }
-        return
-    }
-    set half [expr {[llength $pins] / 2}]
-    tile_tree $net $middle [lrange $pins 0 [expr {$half - 1}]]
-    tile_tree $net $middle [lrange $pins $half end]
-}
-
-set ordered {}
-foreach iterm $tile_clock_pins {
-    lappend ordered [list [lindex [pin_xy $iterm] 0] [lindex [pin_xy $iterm] 1] $iterm]
-}
-set tile_pins {}
-foreach entry [lsort -real -index 0 [lsort -real -index 1 $ordered]] {
-    lappend tile_pins [lindex $entry 2]
-}
-set clk_port [$block findBTerm clk]
-set clk_net [$clk_port getNet]
-set trunk_start [expr {[[$clk_port getBBox] xMax] + 2 * $dbu}]
-set trunk_net [clock_buffer $clk_net $trunk_start $spine_y]
-set tile_root [$block findInst clk_tiles_buf_0]
-tile_tree $trunk_net $trunk_start $tile_pins
-
+# tile branches
+# Each tile clock pin leads the registers on its data paths by the tile's own
+# insertion delay (max_clock_tree_path, rise, in its SS Liberty). Its branch
+# starts at the latest node of the ungated register tree from which the lead
+# can be met, and delay buffers take up what is left. A branch is aimed ahead
+# of its target by TOP_TILE_CLOCK_EARLY ps for every 100 um of its length,
+# because a long branch came out up to 44 ps later than the registers once
+# routed (top_06), and the global route stage can only add delay to it.
+source $::env(FLOW_DIR)/top_tile_clock.tcl
+set clk_net [[$block findBTerm clk] getNet]
+set tile_master $::env(TOP_CTS_TILE_BUFFER)
+set delay_master $::env(TOP_CTS_DELAY_BUFFER)
+set window [expr {$::env(TOP_CTS_DELAY_STEP) / 2.0}]
+set step_dbu [expr {$::env(TOP_CTS_TRUNK_STEP) * $dbu}]
+set tile_insertion [tile_insertion_ps $::env(TILE_LIB_SS)]
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
-# tile tree delay
-# The tile pins must lead the registers' mean arrival by the tile's own
-# insertion delay (max_clock_tree_path in its Liberty, rise, at SS). Delay
-# buffers go ahead of whichever tree is early, the tile tree or the register
-# tree, until the two are within half a buffer of that.
-set handle [open $::env(TILE_LIB_SS)]
-set liberty [read $handle]
-close $handle
-if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $liberty -> tile_insertion]} {
-    error "no max_clock_tree_path rise in $::env(TILE_LIB_SS)"
-}
-proc tile_lead {} {
-    lassign [::clock_arrival::measure clk] name registers means
-    set latest 0.0
-    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == mvu_tile" *]] {
-        if {![string match */clk [get_full_name $pin]]} continue
-        set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk SS]
-        set latest [expr {max($latest, $arrival)}]
+# Put a delay buffer ahead of the register tree, beside the clk pin.
+proc delay_registers {name} {
+    upvar #0 block block delay_master master clk_net clk_net dbu dbu
+    set box [[$block findBTerm clk] getBBox]
+    set loads {}
+    foreach iterm [$clk_net getITerms] {
+        if {[$iterm isInputSignal] && ![string match clk_tile_* [[$iterm getInst] getName]]} {
+            lappend loads $iterm
+        }
     }
-    return [list [sta::time_sta_ui [dict get $means SS]] [sta::time_sta_ui $latest]]
-}
-
-# The register tree's roots are the other loads of the clk port's net.
-set register_roots {}
-foreach iterm [$clk_net getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getInst] ne $tile_root} {
-        lappend register_roots $iterm
-    }
-}
-
-# Put a delay buffer ahead of the given input pins, on the clk port's net.
-proc delay_ahead {iterms name} {
-    upvar #0 block block delay_master master clk_net clk_net trunk_start x spine_y y dbu dbu
-    set delay [odb::dbInst_create $block $master $name]
-    $delay setLocation [expr {int($x + 2 * $dbu)}] [expr {int($y)}]
-    $delay setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
-    $net setSigType CLOCK
-    set previous [[lindex $iterms 0] getNet]
-    foreach iterm $iterms {
+    set net [clock_buffer $name $master $clk_net [expr {[$box xMax] + 2 * $dbu}] [$box yMin]]
+    foreach iterm $loads {
         $iterm disconnect
         $iterm connect $net
     }
-    [$delay findITerm A] connect $previous
-    [$delay findITerm Y] connect $net
-    return [$delay findITerm A]
 }
 
-set delay_master [[ord::get_db] findMaster $::env(TOP_CTS_DELAY_BUFFER)]
-set tile_input [$tile_root findITerm A]
-set register_input $register_roots
-for {set count 0} {$count < 40} {incr count} {
-    lassign [tile_lead] register_mean tile_latest
-    set lead [expr {$register_mean - $tile_latest - $tile_insertion}]
-    puts [format "tile tree: registers %.1f ps, latest tile pin %.1f ps, tile insertion %.1f ps" \
-        $register_mean $tile_latest $tile_insertion]
-    if {abs($lead) < $::env(TOP_CTS_DELAY_STEP) / 2.0} break
-    if {$lead > 0} {
-        set tile_input [delay_ahead [list $tile_input] clk_tiles_delay_$count]
-    } else {
-        set register_input [list [delay_ahead $register_input clk_regs_delay_$count]]
+proc branch_aim {target distance} {
+    return [expr {$target - $::env(TOP_TILE_CLOCK_EARLY) * $distance / 100.0}]
+}
+
+set tile_names {}
+foreach cell [get_cells -filter "ref_name == mvu_tile" *] {
+    lappend tile_names [get_full_name $cell]
+}
+set tile_names [lsort -dictionary $tile_names]
+set tile_pins {}
+foreach tile $tile_names {
+    dict set tile_pins $tile [sta::find_pin $tile/clk]
+}
+set branch_fixed 30.0
+set branch_slope 0.5
+set delay_step $::env(TOP_CTS_DELAY_STEP)
+for {set round 0} {$round < 8} {incr round} {
+    estimate_parasitics -placement
+    set targets [tile_targets $tile_insertion]
+    set nodes {}
+    foreach {inst net} [ungated_clock_buffers clk_tile_*] {
+        set arrival [clk_arrival_ps [sta::find_pin [$inst getName]/Y]]
+        if {$arrival eq ""} continue
+        lassign [$inst getLocation] x y
+        lappend nodes [list $arrival $net $x $y]
     }
+    # The clk port itself is a node too, for the tiles far from the root.
+    set box [[$block findBTerm clk] getBBox]
+    lappend nodes [list 0.0 $clk_net [expr {[$box xMax] + 2 * $dbu}] [$box yMin]]
+    set nodes [lsort -real -decreasing -index 0 $nodes]
+
+    # taps, all tiles at once: a branch that comes out late is taken off and
+    # its tile tries an earlier node
+    set ceilings [dict create]
+    set tapped [dict create]
+    set late {}
+    foreach tile $tile_names { dict set ceilings $tile 1e9 }
+    for {set attempt 0} {$attempt < 6} {incr attempt} {
+        foreach tile $tile_names {
+            if {[dict exists $tapped $tile]} continue
+            set target [dict get $targets $tile]
+            set iterm [tile_clock_pin $tile]
+            lassign [center_dbu $iterm] pin_x pin_y
+            set chosen ""
+            foreach node $nodes {
+                lassign $node node_arrival net x y
+                if {$node_arrival >= [dict get $ceilings $tile]} continue
+                set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+                if {$node_arrival + $branch_fixed + $branch_slope * $distance <= [branch_aim $target $distance]} {
+                    set chosen [list $node_arrival $net $x $y $distance]
+                    break
+                }
+            }
+            # With no node that the estimate allows, the clk port is tried once.
+            if {$chosen eq "" && [dict get $ceilings $tile] > 0.0} {
+                lassign [lindex $nodes end] node_arrival net x y
+                set chosen [list $node_arrival $net $x $y [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]]
+            }
+            if {$chosen eq ""} continue
+            lassign $chosen node_arrival net x y distance
+            tile_branch [tile_prefix $tile] $net $x $y $iterm $tile_master $step_dbu
+            dict set tapped $tile [list $node_arrival $distance]
+        }
+        estimate_parasitics -placement
+        set slopes {}
+        set removed 0
+        dict for {tile tap} $tapped {
+            lassign $tap node_arrival distance
+            set aim [branch_aim [dict get $targets $tile] $distance]
+            set arrival [clk_arrival_ps [dict get $tile_pins $tile]]
+            if {$distance > 20} {
+                lappend slopes [expr {($arrival - $node_arrival - $branch_fixed) / $distance}]
+            }
+            if {$arrival > $aim + $window} {
+                destroy_branch [tile_prefix $tile] [tile_clock_pin $tile]
+                dict unset tapped $tile
+                dict set ceilings $tile $node_arrival
+                incr removed
+            }
+        }
+        if {[llength $slopes]} {
+            set branch_slope [expr {max(0.2, [tcl::mathop::+ {*}$slopes] / [llength $slopes])}]
+        }
+        puts [format "tile clock: round %d attempt %d, %d tapped, %d taken off, %.2f ps/um" \
+            $round $attempt [dict size $tapped] $removed $branch_slope]
+        if {[dict size $tapped] == [llength $tile_names] || ($removed == 0 && $attempt > 0)} break
+    }
+    foreach tile $tile_names {
+        if {![dict exists $tapped $tile]} { lappend late $tile }
+    }
+    if {![llength $late]} break
+
+    # Some tile can't lead by enough even from the earliest node near it, so
+    # every branch comes off and the register tree starts later.
+    puts "tile clock: late from every node: $late; delaying the register tree"
+    foreach tile $tile_names {
+        destroy_branch [tile_prefix $tile] [tile_clock_pin $tile]
+    }
+    delay_registers clk_regs_delay_$round
+}
+if {[llength $late]} {
+    error "tile clock: no branch meets the lead for $late"
+}
+
+# delay buffers, in two passes from the measured gap
+set delays [dict create]
+for {set pass 0} {$pass < 3} {incr pass} {
+    set changed 0
+    dict for {tile tap} $tapped {
+        set aim [branch_aim [dict get $targets $tile] [lindex $tap 1]]
+        set arrival [clk_arrival_ps [dict get $tile_pins $tile]]
+        set count [expr {int(floor(($aim - $arrival) / $delay_step + 0.5))}]
+        for {set index 0} {$index < $count} {incr index} {
+            dict incr delays $tile
+            branch_delay [tile_prefix $tile] [dict get $delays $tile] $delay_master
+            incr changed
+        }
+        for {set index 0} {$index < -$count} {incr index} {
+            if {[branch_undelay [tile_prefix $tile]]} { incr changed }
+        }
+    }
+    if {!$changed} break
     estimate_parasitics -placement
 }
+foreach lead [tile_leads $targets] {
+    lassign $lead tile arrival target
+    puts [format "tile clock lead: %s arrival %.1f ps, target %.1f ps, aim %.1f ps, tap %.1f ps %.0f um away" \
+        $tile $arrival $target [branch_aim $target [lindex [dict get $tapped $tile] 1]] {*}[dict get $tapped $tile]]
+}
+
 # port registers toward the mean
 # Sign-off holds every register on a port path to 30 ps of the registers'
 # mean arrival, and a late input register fails hold at its port. A port

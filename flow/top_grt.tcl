@@ -1,6 +1,6 @@
 # mvu_top global route, and repair at SS and FF on its parasitics
 
-read_db $::env(TOP_DIR)/4_cts.odb
+read_db $::env(TOP_DIR)/5_1_balance.odb
 source $::env(FLOW_DIR)/top_corners.tcl
 source $::env(FLOW_DIR)/constraints.tcl
 set ::clock_tree_built 1

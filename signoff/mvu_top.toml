@@ -22,7 +22,8 @@ name = "fakeram_256x64"
 name = "mvu_tile"
 lef = "build/mvu_tile/views/mvu_tile.lef"
 gds = "build/mvu_tile/final.gds"
-lib = { slow = "build/mvu_tile/views/mvu_tile_ss.lib", fast = "build/mvu_tile/views/mvu_tile_ff.lib" }
+lib = { slow = "build/mvu_tile/views/mvu_tile_ss.lib", typical = "build/mvu_tile/views/mvu_tile_tt.lib", fast = "build/mvu_tile/views/mvu_tile_ff.lib" }
+report = "build/signoff_tile/report.json"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
