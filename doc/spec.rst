@@ -1004,6 +1004,14 @@ One tree reaches the top's registers, the 17 SRAM clock pins and the 16 tile clo
 Each tile pin is driven early by the tile's own insertion delay, so that the tile's registers are clocked with the top's.
 The SRAMs hang on the register tree and not on a separate macro tree.
 
+The tile pins do not get a tree of their own.
+Each one takes a branch off the register tree, at the latest node from which a chain of ``BUFx16f`` can still reach the pin early enough, so that a tile and the top registers it talks to share most of their clock path.
+On-chip variation then acts only on the part after the branch point, and an error in the wire estimate moves both sides alike.
+The target of a tile pin is the mean arrival of the top registers on its data paths less the tile's insertion (``max_clock_tree_path`` in its SS view).
+The two tiles of the east column are too far from every early node, so their branches start at the ``clk`` port.
+After a global route, a stage of its own measures every tile pin on the routed parasitics and adds or takes away ``BUFx2`` delay buffers until the pin is within about one buffer of its target.
+For example, in run top_07 the tile pins ended between 8.8 ps early and 7.3 ps late against targets of 473 to 522 ps.
+
 The port budgets count from the mean clock arrival at the top's registers.
 Inside the macro, a port path therefore has the period less the setup uncertainty and the outside budget, counted from that mean:
 

@@ -30,3 +30,26 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains after synthesis"
+
+# configuration and status crossings between clk and ring_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["cfg_acknowledge", "cfg_changed", "cfg_request", "status_acknowledge", "status_request"]
+reason = "request, acknowledge and changed levels of the configuration and status handshakes, each into a two-stage mvu_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["cfg_enable_hold"]
+reason = "the ring holds the configuration from request to acknowledge, and the core takes it only once its synchronized acknowledge (u_handshake.u_cfg_acknowledge_sync) matches the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["status_hold"]
+reason = "the core holds the status copy from request to acknowledge, and the ring takes it only once its synchronized acknowledge (u_ring.u_status_acknowledge_sync) has arrived"
+
+# core reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous to clk and enters through the core reset synchronizer, which scan_mode bypasses in test"
