@@ -148,7 +148,10 @@ if {$mode eq "func"} {
     # core reset
     # rst_n is asynchronous to clk. With scan_mode low it reaches only the
     # first stage of the reset synchronizer, so it gets a bound of one core
-    # period instead of a budget, and no hold check.
+    # period instead of a budget, and no hold check. The zero input delay only
+    # gives the path a start, without which the synchronizer's first stage
+    # reads as an unconstrained endpoint.
+    set_input_delay {*}$core_outside 0 $core_reset
     set_max_delay 1176 -ignore_clock_latency -from $core_reset
     set_false_path -hold -from $core_reset
 } else {

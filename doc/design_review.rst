@@ -68,4 +68,4 @@ Rows R10 and R11 come from a second reading of the plan. Their cases were worked
      - ``act_ready`` must leave the macro within 1,176 - 35 - 590 = 551 ps of the clock edge at the ``clk`` pin; clock-to-output, the reset gate and the pin buffer take about 150 ps at SS, which leaves about 400 ps of clock insertion, while a tree balanced to the farthest tile's flops needs 420 to 480 ps
      - serious
      - port budgets count from the mean clock arrival at the port registers, and the integration notes give the macro's insertion delay so that the chip's tree starts the macro's clock early by that much; the port registers sit next to their pins on an early branch that is balanced on its own, and the specification gives an insertion budget at SS
-     - sign-off timing (port budgets from the mean arrival, skew at the port registers); insertion against its budget after the top's clock tree. The first tree (run top_04) gave 573.3 ps at the port registers, so the case still holds and stays open
+     - sign-off timing (port budgets from the mean arrival, skew at the port registers); insertion against its budget after the top's clock tree. The first tree (run top_04) gave 573.3 ps at the port registers, and the tree with tile branches off the register tree gave 742.8 ps at global route (run top_07), so the case still holds and stays open

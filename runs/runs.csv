@@ -12,3 +12,5 @@ top_03,mvu_top,detailed placement,3.6,0.0,-,7.9,-,not routed,2569.5,16223,top_03
 top_04,mvu_top,clock tree,-58.7,-301.3,-,7.7,-,not routed,3122.8,22352,top_04.rst
 top_05,mvu_top,global route (before repair),-129.8,-3522.3,-,-129.7,0,not routed,3122.8,22352,top_05.rst
 tile_08,mvu_tile,GDS (routed and filled; SIGNOFF PASS),141.4,0.0,169.2,3.9,0,0,3170.3,26131,tile_08.rst
+freeze,both,"RTL freeze at 7aa0c0b: LANES 4; mvu_tile 25,342 cells, outline 59.616 x 84.240 um; mvu_top 13,429 own cells, outline 576.288 x 231.660 um",-,-,-,-,-,-,-,-,README.md
+top_06,mvu_top,global route (tile clock branches; no repair),-350.0,-6244.6,-,-105.8,0,not routed,2731.1,16967,top_06.rst

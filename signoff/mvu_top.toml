@@ -1,6 +1,8 @@
 # The engine, handed off as one hard macro
 include = ["signoff/mvu_top.limits.toml", "scripts/power_sources.toml"]
 design = "design.json"
+# 16 routed tiles read flat make every tool slower than at the tile
+patience = 3
 
 [files]
 synth = "build/mvu_top/synth.v"
