@@ -6,58 +6,70 @@ Each tile has four lanes, so the engine completes 64 fused BF16 multiply-adds in
 
 ![placed top](runs/top_place.png)
 
-The engine is **not signed off**. The tile is routed to GDS, and its whole `signoff run` ends SIGNOFF OPEN with one item pending (slew at FF on 18 pins, 324.7 ps against 320 ps). The top is placed and has a first clock tree and a global route without overflow. The tree misses setup by 58.7 ps and the insertion budget, and at global route the tiles' clock arrives late enough to break hold by 130 ps, so the top has not been routed in detail.
+The engine is **not signed off**. The tile is routed to GDS and its whole `signoff run` gives SIGNOFF PASS (run tile_08). The top has been placed, clocked and globally routed without overflow on the frozen RTL, and its detailed route was still converging when this record was written (run top_07), so the top has no GDS and no sign-off run yet. Its known misses are listed below and in `signoff/pending`.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
 | sustained throughput | 64 fused operations a cycle, 512 cycles a block | 64, 512 | bench `workload` in `signoff run --only bench` |
-| arithmetic | bit-exact against the model | all 11 bench runs exact | `signoff run signoff/mvu_top.toml --only bench` |
-| mutants | 26 of 30, 14 of 20 in control | passed, 4 survivors | `signoff run signoff/mvu_top.toml --only mutants` |
-| tile cells | about 25,000 at four lanes | 25,342 at synthesis, 26,158 routed | tile_05, tile_07 |
-| top cells | about 14,000 | 12,930 at synthesis, 16,100 placed | top_02 |
-| tile outline | cell area / 0.62 at 1:1.4 | 59.616 x 84.240 um, 62.02% | tile_05 |
-| top outline | two rows of eight, channels at most 10 um | 576.288 x 231.660 um, 4.32 um channels | top_02 |
-| tile setup at SS, 5% OCV, 35 ps | slack at least 0 | +98.4 ps routed and extracted | tile_07 |
-| accumulate loop (own path group) | slack at least 0 | +164.8 ps routed | tile_07 |
-| tile hold at FF | slack at least 0 | +7.2 ps routed | tile_07 |
-| tile sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, electrical pending | tile_07, `signoff run signoff/mvu_tile.toml` |
-| tile DRC and LVS | no class beyond a stock block's | 0 beyond 12,156 stock markers, LVS clean | tile_07 |
-| tile static IR drop | at most 0.5% | 0.28% (7.13 mW) | tile_07 |
-| file entry to adder | at most 20 um | 13.6 um | tile_05 |
-| top setup at SS | slack at least 0 | +3.6 ps placed with ideal clocks, -58.7 ps after the clock tree, -129.8 ps at global route before repair | top_03, top_04, top_05 |
-| top hold at FF | slack at least 0 | +7.7 ps func and -7.0 ps shift after the clock tree, -129.7 ps at global route | top_04, top_05 |
-| `clk` insertion at the port registers, SS | at most 400 ps | 573.3 ps after the tree, 617.2 ps at global route | top_04, top_05 |
-| scan chains | at most 500 flops, every chain shifts | 8 chains of 296 or 297, all pass a shift simulation | `scripts/scan_shift.sh` on tile_07 |
-| SLVT share | at most 35% at each level | 0.22% tile, 0.01% top | `scripts/check_vt_mix.tcl` on tile_07 and top_02 |
-| top static IR drop | at most 1.5% | 0.25% (estimate, tiles at an assumed 20 mW) | top_02 |
+| arithmetic | bit-exact against the model | all 12 bench runs exact | `signoff run signoff/mvu_top.toml --only bench` |
+| coverage | 90% of lines and branches | 100% lines, 99.0% branches (top); 100%, 100% (tile) | CI, tile_08 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 20 of 20; the survivor is equivalent | `signoff run signoff/mvu_top.toml --only mutants` |
+| tile cells | about 25,000 at four lanes | 25,342 at synthesis, 26,131 routed | tile_08 |
+| top cells | about 14,000 | 13,429 of its own at synthesis, 29,401 after repair at global route | top_07 |
+| tile outline | cell area / 0.62 at 1:1.4 | 59.616 x 84.240 um | tile_05 |
+| top outline | two rows of eight, channels at most 10 um | 576.288 x 231.660 um, 4.32 um channels | `make check-top-floorplan` |
+| tile setup at SS, 5% OCV, 35 ps | slack at least 0 | +141.4 ps | tile_08 sign-off |
+| accumulate loop (own path group) | slack at least 0 in every tile | +169.2 ps in the tile | tile_08 |
+| tile hold at FF | slack at least 0 | +3.9 ps | tile_08 sign-off |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | tile_08, `signoff run signoff/mvu_tile.toml` |
+| tile DRC and LVS | no class beyond a stock block's | 0 beyond 11,760 stock markers, LVS clean | tile_08 |
+| tile static IR drop | at most 0.5% | 0.285% (7.15 mW) | tile_08 |
+| file entry to adder | at most 20 um | 13.7 um | `make check-file-distance` on tile_08 |
+| top setup at SS | slack at least 0 | -33.0 ps at global route (reset fanout to the collector) | top_07 |
+| top hold at FF | slack at least 0 | -18.4 ps at global route | top_07 |
+| port register offset from the mean, SS | at most 5% of the period (58.8 ps) | 78.1 ps at global route | top_07 |
+| `clk` insertion at the port registers, SS | at most 400 ps | 742.8 ps at global route | top_07 |
+| scan chains | at most 500 flops, every chain shifts | tile 8 chains of 296 or 297; top 140 chains, tile chains 298 or 299 | `scripts/scan_shift.sh` |
+| SLVT share | at most 35% at each level | 0.28% tile, 0.1% top | `scripts/check_vt_mix.tcl`, top_07 |
 
 Figures from OpenROAD's own reports are estimates until the sign-off command reads the routed layout.
 The SRAM has only a typical timing view, so every SRAM figure is an estimate.
 
+## RTL freeze
+
+The RTL is frozen at commit `7aa0c0b`, whose changes (the port gates' enables and the tile scan chains' port registers) were the last that the top's reports called for.
+At the freeze `LANES` is 4, the tile synthesizes to 25,342 cells and the top to 13,429 cells of its own.
+The frozen outlines are 59.616 x 84.240 um for `mvu_tile` and 576.288 x 231.660 um for `mvu_top`.
+A later RTL change needs a reason from a report, a review or a failing test.
+
 ## What is closed and what is open
 
-Closed: the specification, interface, reference model and RTL of both levels. The testbench has 11 runs, all passing on the RTL, and its mutants pass. Both levels are placed at 1.176 ns. The tile is routed to GDS, with its views at SS and FF.
+Closed: the specification, interface, reference model and RTL of both levels, the testbench with its 12 runs, coverage and mutants, and the tile, which is signed off.
 
 Open:
-- the tile's slew at FF, listed in `signoff/pending`;
-- the top's clock tree. It misses setup by 58.7 ps on the weight port gate's enable and on the east tile columns' scan inputs, and it misses the 400 ps insertion budget (run top_04). The scripted tile branch also arrives 47 to 144 ps late on global-route parasitics (run top_05);
-- routing of the top and its whole sign-off run;
-- flat timing;
+- the top's setup at SS on the reset fanout from the core reset synchronizer to the collector, and its hold at FF inside the spine (top_07);
+- the port register offset and the 400 ps insertion budget at the top (design review R11);
+- the top's detailed route, GDS and whole sign-off run, and the ECO that its misses call for. The route had 8 violations left at its 36th iteration, all at the west edge, where the first M5 supply strap (0.3 um from the edge) and its vias crowd the M4 input pins;
+- flat timing, the port-clock check, the top scan shift and the SRAM power check on the routed top. Each was run on earlier databases only (runs/checks.rst).
 
-The tile's database was routed from the netlist before the reset guards were added to two assertions. The synthesized logic is the same (equiv passes), but make will rebuild the tile from global placement on the next run.
+Own checks that stand where the sign-off command does not judge, each a make target: `check-scan-shift-tile`, `check-scan-shift-top`, `check-four-state`, `check-vt-mix-tile`, `check-vt-mix-top`, `check-floorplan`, `check-top-floorplan`, `check-file-distance`, `flat-timing` (with the accumulate loop of every tile), `port-clock` and `check-sram-power`.
+Known limits of flat timing: OpenSTA passes no edge through a clock gate whose enable is held at 1, so in shift mode the gated flops are not timed there (sign-off times them), and a net that crosses a tile port keeps the wire of one level only.
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the model's self-check, checks that the generated cases are current, runs `signoff run --only lock,design,bench,mutants` on the top and `--only lock,design,bench` on the tile, runs the tile flow through global placement with the floorplan check, synthesizes the top, and runs `signoff run --early` on both levels.
+The test command is `make ci`, which `.ci/run` calls. It runs the model's self-check, checks that the generated cases are current, runs `signoff run --only lock,design,bench,mutants` and `--only coverage` on the top and `--only lock,design,bench` on the tile, runs the tile flow through global placement with the floorplan check, synthesizes the top, and runs `signoff run --early` on both levels.
+
+`make signoff` rebuilds both levels from a clean checkout to GDS, runs `signoff run` on each, then every own check, and prints a summary. It takes hours and runs outside CI.
 
 | target | result |
 |---|---|
 | `make tile` | tile synthesis, floorplan, grid, placement (`build/mvu_tile/`) |
 | `make tile-route` | tile clock tree, routing, cleanup, fill and GDS |
-| `make tile-views` | the tile's LEF and its Liberty at SS and FF, each from a session of its own |
-| `make synth-top`, `make top-place`, `make top-cts`, `make top-grt` | top synthesis, placement, clock tree and global route (`build/mvu_top/`) |
+| `make tile-views` | the tile's LEF and its Liberty at SS, FF and TT, each from a session of its own |
+| `make synth-top`, `make top-place`, `make top-cts`, `make top-grt` | top synthesis, placement, clock tree, tile clock balance and global route (`build/mvu_top/`) |
+| `make top-route`, `make top-final`, `make top-gds` | top detailed route, fill, extraction and GDS |
 | `scripts/xcheck.sh` | four-state reset check of the top in Icarus |
 
 `build/` is a link to a folder under `/var/cache` on our machines and a plain folder elsewhere. Every result rebuilds from the committed files.
