@@ -567,3 +567,47 @@ It also showed a limit of sta. A net that crosses a tile port keeps the wire of 
 The report counts these drivers apart (``drivers_partly_annotated``, ``port_drivers_unannotated``), and the wires they miss are short next to the tile ports but are not in the delays.
 A session holds about 6 GB. In a trial session at SS in ``func``, reading the 16 copies of the 38 MB tile SPEF took about 190 s and reading the SDC about 210 s, most of it the mean clock arrival over some 42,000 registers.
 With three threads each, the four sessions of pair A took 1,606 s one after another. With ``make -j3`` and one thread each they took 536 s, so that is the way to run them.
+
+Checks at the top's first full pass
+-----------------------------------
+
+The tile checks ran on the signed-off tile of run tile_08, and the top checks on the global route of run top_07 (``5_grt.odb``, a netlist written from it, and the route's own SPEF of each corner), because the top's detailed route had not ended.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - database
+     - result
+   * - ``make check-scan-shift-tile``
+     - tile_08
+     - pass, 8 chains, 2,371 of 2,371 scan flops, 53 clock gates held closed
+   * - ``make check-vt-mix-tile``
+     - tile_08
+     - pass, SLVT 0.28% of 26,131 cells
+   * - ``make check-file-distance``
+     - tile_08
+     - pass, worst entry 13.7 um from its adder (limit 20 um)
+   * - ``make check-four-state``
+     - RTL
+     - pass, control outputs known for 2,000 cycles after reset, 64 result beats exact
+   * - ``make check-top-floorplan``
+     - top_07 global route
+     - pass, 23 of 23
+   * - ``scripts/check_vt_mix.tcl``
+     - top_07 global route
+     - pass, SLVT 0.09% of 29,401 cells
+   * - ``make port-clock``
+     - top_07 global route
+     - fail, 66 of 847 port registers beyond 58.8 ps of the mean (worst 78.1 ps), insertion 742.8 ps mean against 400 ps
+   * - ``make flat-timing-SS-func``
+     - top_07 global route
+     - fail, setup -40.2 ps (TNS -207.7 ps), hold -66.9 ps, no unconstrained endpoint; the accumulate loop passes in all 16 tiles at 169.2 ps
+   * - ``make flat-timing-FF-func``
+     - top_07 global route
+     - fail, hold -86.1 ps (TNS -19,103 ps), setup +167.7 ps
+
+The worst flat hold at FF runs from the last flop of a tile chain in ``tiles[13]`` to its ``scan_out`` port register, and the next from tile drain data into ``u_drain_bus.columns[1]``.
+The flow's own report on the same database, with the tile's FF view in place of its netlist, read -18.4 ps, so the tile's timing model hides about 60 ps of hold on these paths, and the top's repair never saw them.
+2,706 top drivers had no parasitics and 2,521 had some, because a net that crosses a tile port keeps the wire of one level only; the top netlist written from the database also names a few nets differently from the route's SPEF.
+The shift-mode sessions were still running when this record was written.

@@ -28,7 +28,8 @@ The engine is **not signed off**. The tile is routed to GDS and its whole `signo
 | tile static IR drop | at most 0.5% | 0.285% (7.15 mW) | tile_08 |
 | file entry to adder | at most 20 um | 13.7 um | `make check-file-distance` on tile_08 |
 | top setup at SS | slack at least 0 | -33.0 ps at global route (reset fanout to the collector) | top_07 |
-| top hold at FF | slack at least 0 | -18.4 ps at global route | top_07 |
+| top hold at FF | slack at least 0 | -18.4 ps at global route, -86.1 ps flat | top_07, `make flat-timing` |
+| accumulate loop at the top, each tile its own group | slack at least 0 in every tile | +169.2 ps in all 16 tiles, flat at SS | `make flat-timing` on top_07 |
 | port register offset from the mean, SS | at most 5% of the period (58.8 ps) | 78.1 ps at global route | top_07 |
 | `clk` insertion at the port registers, SS | at most 400 ps | 742.8 ps at global route | top_07 |
 | scan chains | at most 500 flops, every chain shifts | tile 8 chains of 296 or 297; top 140 chains, tile chains 298 or 299 | `scripts/scan_shift.sh` |
@@ -52,7 +53,8 @@ Open:
 - the top's setup at SS on the reset fanout from the core reset synchronizer to the collector, and its hold at FF inside the spine (top_07);
 - the port register offset and the 400 ps insertion budget at the top (design review R11);
 - the top's detailed route, GDS and whole sign-off run, and the ECO that its misses call for. The route had 8 violations left at its 36th iteration, all at the west edge, where the first M5 supply strap (0.3 um from the edge) and its vias crowd the M4 input pins;
-- flat timing, the port-clock check, the top scan shift and the SRAM power check on the routed top. Each was run on earlier databases only (runs/checks.rst).
+- flat timing, which on the top's global route misses setup by 40.2 ps at SS and hold by 86.1 ps at FF (the tile's FF view hides about 60 ps of hold on the paths out of the tiles), and the port-clock check (runs/checks.rst);
+- the top scan shift and the SRAM power check on the routed top, which need its final database and its sign-off run.
 
 Own checks that stand where the sign-off command does not judge, each a make target: `check-scan-shift-tile`, `check-scan-shift-top`, `check-four-state`, `check-vt-mix-tile`, `check-vt-mix-top`, `check-floorplan`, `check-top-floorplan`, `check-file-distance`, `flat-timing` (with the accumulate loop of every tile), `port-clock` and `check-sram-power`.
 Known limits of flat timing: OpenSTA passes no edge through a clock gate whose enable is held at 1, so in shift mode the gated flops are not timed there (sign-off times them), and a net that crosses a tile port keeps the wire of one level only.
