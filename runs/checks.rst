@@ -610,4 +610,5 @@ The tile checks ran on the signed-off tile of run tile_08, and the top checks on
 The worst flat hold at FF runs from the last flop of a tile chain in ``tiles[13]`` to its ``scan_out`` port register, and the next from tile drain data into ``u_drain_bus.columns[1]``.
 The flow's own report on the same database, with the tile's FF view in place of its netlist, read -18.4 ps, so the tile's timing model hides about 60 ps of hold on these paths, and the top's repair never saw them.
 2,706 top drivers had no parasitics and 2,521 had some, because a net that crosses a tile port keeps the wire of one level only; the top netlist written from the database also names a few nets differently from the route's SPEF.
-The shift-mode sessions were still running when this record was written.
+In mode shift the sessions read setup +185.4 ps and hold -66.9 ps at SS, and setup +459.5 ps and hold -86.1 ps at FF, on the same paths out of the tiles.
+They leave 53,589 endpoints unconstrained, the flops behind clock gates whose enable is held at 1, which OpenSTA does not time, so that count does not decide the verdict in shift.

@@ -28,7 +28,7 @@ The engine is **not signed off**. The tile is routed to GDS and its whole `signo
 | tile static IR drop | at most 0.5% | 0.285% (7.15 mW) | tile_08 |
 | file entry to adder | at most 20 um | 13.7 um | `make check-file-distance` on tile_08 |
 | top setup at SS | slack at least 0 | -33.0 ps at global route (reset fanout to the collector) | top_07 |
-| top hold at FF | slack at least 0 | -18.4 ps at global route, -86.1 ps flat | top_07, `make flat-timing` |
+| top hold at FF | slack at least 0 | -18.4 ps at global route, -86.1 ps flat in func and in shift | top_07, `make flat-timing` |
 | accumulate loop at the top, each tile its own group | slack at least 0 in every tile | +169.2 ps in all 16 tiles, flat at SS | `make flat-timing` on top_07 |
 | port register offset from the mean, SS | at most 5% of the period (58.8 ps) | 78.1 ps at global route | top_07 |
 | `clk` insertion at the port registers, SS | at most 400 ps | 742.8 ps at global route | top_07 |
