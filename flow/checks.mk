@@ -11,12 +11,23 @@ FLAT_TILE_SPEF ?= $(TILE)/final.spef
 FLAT_TILES ?= 16
 FLAT_SESSIONS := SS-func SS-shift FF-func FF-shift
 
+# The two levels' SPEFs joined at the tile pins (scripts/spef_stitch.py): sta
+# keys a net's parasitics by its top-level net, so without this a net across a
+# tile port keeps one level's wire only.
+FLAT_STITCHED_TOP = $(FLAT_DIR)/top_stitched.spef
+FLAT_STITCHED_TILE = $(FLAT_DIR)/tile_inner.spef
+$(FLAT_STITCHED_TOP) $(FLAT_STITCHED_TILE) &: $(FLAT_TOP_SPEF) $(FLAT_TILE_SPEF) scripts/spef_stitch.py
+	@mkdir -p $(FLAT_DIR)
+	python3 scripts/spef_stitch.py $(FLAT_TOP_SPEF) $(FLAT_TILE_SPEF) mvu_tile $(FLAT_STITCHED_TOP).tmp $(FLAT_STITCHED_TILE).tmp
+	mv $(FLAT_STITCHED_TILE).tmp $(FLAT_STITCHED_TILE)
+	mv $(FLAT_STITCHED_TOP).tmp $(FLAT_STITCHED_TOP)
+
 # $(1) corner, $(2) mode, $(3) checks (timing, loop)
 define flat_session
 	@mkdir -p $(FLAT_DIR)
 	(FLAT_DIR=$(FLAT_DIR) FLAT_CORNER=$(1) SIGNOFF_MODE=$(2) FLAT_CHECKS='$(3)' FLAT_TILES=$(FLAT_TILES) \
-	TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) TILE_NETLIST=$(FLAT_TILE_NETLIST) \
-	TILE_SPEF=$(FLAT_TILE_SPEF) TOP_SDC=$(TOP_SDC) SRAM_LIB=$(SRAM_LIB) \
+	TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_STITCHED_TOP) TILE_NETLIST=$(FLAT_TILE_NETLIST) \
+	TILE_SPEF=$(FLAT_STITCHED_TILE) TOP_SDC=$(TOP_SDC) SRAM_LIB=$(SRAM_LIB) \
 	/usr/bin/time -f 'flat $(1) $(2) %e s %M kB' \
 	sta -no_splash -exit -threads $(CHECK_THREADS) scripts/flat_timing.tcl 2>&1 \
 	|| { echo "FAIL sta ended with status $$?"; exit 1; }) | tee $(FLAT_DIR)/$(1)_$(2).log
@@ -26,17 +37,17 @@ endef
 
 flat-timing: $(addprefix flat-timing-,$(FLAT_SESSIONS))
 
-flat-timing-SS-func:
+flat-timing-SS-func: $(FLAT_STITCHED_TOP)
 	$(call flat_session,SS,func,timing loop)
-flat-timing-SS-shift:
+flat-timing-SS-shift: $(FLAT_STITCHED_TOP)
 	$(call flat_session,SS,shift,timing)
-flat-timing-FF-func:
+flat-timing-FF-func: $(FLAT_STITCHED_TOP)
 	$(call flat_session,FF,func,timing)
-flat-timing-FF-shift:
+flat-timing-FF-shift: $(FLAT_STITCHED_TOP)
 	$(call flat_session,FF,shift,timing)
 
 # the accumulate loop of every tile as its own path group, at SS in func
-flat-loop:
+flat-loop: $(FLAT_STITCHED_TOP)
 	$(call flat_session,SS,func,loop)
 
 # clock arrival at the top's port registers, at SS

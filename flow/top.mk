@@ -24,6 +24,10 @@ TOP_MACRO_HALO ?= 1.08
 # The grid's halo around an SRAM is one row short of the row halo, so the
 # first rail beside the SRAM keeps its vias.
 TOP_SRAM_HALO ?= 0.81
+# The grid keeps the same halo round a tile, so that no M6 strap or M5 strap end
+# lies within a few tracks of the tile's pins (top_07's detailed route stalled
+# on seven such spacing faults along the row-0 tiles' spine edge).
+TOP_TILE_PDN_HALO ?= 0.81
 TOP_ROW_MIN_WIDTH ?= 14.0
 TOP_TAP_CELL ?= TAPCELL_ASAP7_75t_L
 TOP_PORT_REGISTERS ?= *_port_q*
@@ -63,6 +67,8 @@ TOP_TILE_CLOCK_EARLY ?= 8
 TOP_HOLD_MARGIN ?= 10
 # ceiling on repair buffers, in percent of the cells
 TOP_HOLD_BUFFER_PERCENT ?= 40
+# early derate on the tile views' arcs in the repair steps: 0.95 / 1.05
+TOP_TILE_EARLY_DERATE ?= 0.905
 
 # routing
 TOP_ROUTING_ADJUSTMENT ?= 0.25
@@ -81,7 +87,7 @@ TOP_ENV = FLOW_DIR=$(CURDIR)/flow TOP_DIR=$(TOP_DIR) TOP_REPORTS=$(TOP_REPORTS) 
 	TOP_TILE_CHANNEL=$(TOP_TILE_CHANNEL) TOP_SPINE_BAND=$(TOP_SPINE_BAND) \
 	TOP_SRAM_CHANNEL=$(TOP_SRAM_CHANNEL) TOP_WEST_PORT_BAND=$(TOP_WEST_PORT_BAND) \
 	TOP_ACTIVATION_GAP=$(TOP_ACTIVATION_GAP) TOP_EAST_WIDTH=$(TOP_EAST_WIDTH) \
-	TOP_MACRO_HALO=$(TOP_MACRO_HALO) TOP_SRAM_HALO=$(TOP_SRAM_HALO) \
+	TOP_MACRO_HALO=$(TOP_MACRO_HALO) TOP_SRAM_HALO=$(TOP_SRAM_HALO) TOP_TILE_PDN_HALO=$(TOP_TILE_PDN_HALO) \
 	TOP_ROW_MIN_WIDTH=$(TOP_ROW_MIN_WIDTH) TOP_TAP_CELL=$(TOP_TAP_CELL) \
 	TOP_PORT_REGISTERS='$(TOP_PORT_REGISTERS)' TOP_PORT_BUFFER=$(TOP_PORT_BUFFER) \
 	TOP_RESET_SYNC='$(TOP_RESET_SYNC)' TOP_RESET_SYNC_FRACTION=$(TOP_RESET_SYNC_FRACTION) \
@@ -94,6 +100,7 @@ TOP_ENV = FLOW_DIR=$(CURDIR)/flow TOP_DIR=$(TOP_DIR) TOP_REPORTS=$(TOP_REPORTS) 
 	TOP_TILE_CLOCK_EARLY=$(TOP_TILE_CLOCK_EARLY) \
 	TOP_PORT_SKEW=$(TOP_PORT_SKEW) TOP_PORT_LEAF_ADD=$(TOP_PORT_LEAF_ADD) \
 	TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT) \
+	TOP_TILE_EARLY_DERATE=$(TOP_TILE_EARLY_DERATE) \
 	TOP_ROUTING_ADJUSTMENT=$(TOP_ROUTING_ADJUSTMENT) \
 	TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) TOP_FILL='$(TOP_FILL)'
 
@@ -107,7 +114,7 @@ define top_stage
 endef
 
 .PHONY: synth-top top-floorplan top-pins top-pdn top-place top-congestion top-power-sources top-image \
-	top-cts top-grt top-route top-final top-gds top-routed-image top
+	top-cts top-grt top-route top-eco top-final top-gds top-routed-image top
 
 top-floorplan: $(TOP_DIR)/2_1_floorplan.odb
 top-pins: $(TOP_DIR)/2_2_pins.odb
@@ -119,6 +126,7 @@ top-image: runs/top_place.png
 top-cts: $(TOP_DIR)/4_cts.odb
 top-grt: $(TOP_DIR)/5_grt.odb
 top-route: $(TOP_DIR)/6_route.odb
+top-eco: $(TOP_DIR)/6_1_eco.odb
 top-final: $(TOP_DIR)/final.odb
 top-gds: $(TOP_DIR)/final.gds
 top-routed-image: runs/top_routed.png
@@ -173,7 +181,7 @@ $(TOP_DIR)/2_2_pins.odb: $(TOP_DIR)/stamps/2_2_pins
 # power grid
 $(TOP_DIR)/stamps/2_3_pdn: $(TOP_DIR)/2_2_pins.odb
 $(TOP_DIR)/stamps/2_3_pdn: STAMP_INPUTS = $(TOP_DIR)/2_2_pins.odb flow/top_pdn.tcl $(TOP_SCRIPTS)
-$(TOP_DIR)/stamps/2_3_pdn: STAMP_SETTINGS = $(TOP_SRAM_HALO) $(TOP_M5_PITCH) $(TOP_M6_PITCH) $(TOP_M7_PITCH) \
+$(TOP_DIR)/stamps/2_3_pdn: STAMP_SETTINGS = $(TOP_SRAM_HALO) $(TOP_TILE_PDN_HALO) $(TOP_M5_PITCH) $(TOP_M6_PITCH) $(TOP_M7_PITCH) \
 	$(TOP_M8_PITCH) $(TOP_M9_PITCH)
 $(TOP_DIR)/2_3_pdn.odb: $(TOP_DIR)/stamps/2_3_pdn
 	$(call top_stage,pdn,2_3_pdn)
@@ -212,7 +220,7 @@ $(TOP_DIR)/stamps/4_cts: $(TOP_DIR)/3_place.odb
 $(TOP_DIR)/stamps/4_cts: STAMP_INPUTS = $(TOP_DIR)/3_place.odb flow/top_cts.tcl flow/top_tile_clock.tcl $(TOP_TIMING_SCRIPTS)
 $(TOP_DIR)/stamps/4_cts: STAMP_SETTINGS = $(TOP_CTS_ROOT_BUFFER) $(TOP_CTS_BUFFERS) $(TOP_CTS_DELAY_BUFFER) \
 	$(TOP_CTS_DELAY_STEP) $(TOP_CTS_TILE_BUFFER) $(TOP_CTS_TRUNK_STEP) $(TOP_TILE_CLOCK_EARLY) $(TOP_PORT_SKEW) $(TOP_PORT_LEAF_ADD) $(TOP_HOLD_MARGIN) \
-	$(TOP_HOLD_BUFFER_PERCENT)
+	$(TOP_HOLD_BUFFER_PERCENT) $(TOP_TILE_EARLY_DERATE)
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/stamps/4_cts
 	$(call top_stage,cts,4_cts,TOP_TEST_FREE=1)
 	$(call top_stage,report,4_report_func,SIGNOFF_MODE=func REPORT_STAGE=4_cts)
@@ -232,7 +240,7 @@ $(TOP_DIR)/5_1_balance.odb: $(TOP_DIR)/stamps/5_1_balance
 # global route on M2 to M7, and repair on its parasitics
 $(TOP_DIR)/stamps/5_grt: $(TOP_DIR)/5_1_balance.odb
 $(TOP_DIR)/stamps/5_grt: STAMP_INPUTS = $(TOP_DIR)/5_1_balance.odb flow/top_grt.tcl $(TOP_TIMING_SCRIPTS)
-$(TOP_DIR)/stamps/5_grt: STAMP_SETTINGS = $(TOP_ROUTING_ADJUSTMENT) $(TOP_HOLD_MARGIN)
+$(TOP_DIR)/stamps/5_grt: STAMP_SETTINGS = $(TOP_ROUTING_ADJUSTMENT) $(TOP_HOLD_MARGIN) $(TOP_TILE_EARLY_DERATE)
 $(TOP_DIR)/5_grt.odb: $(TOP_DIR)/stamps/5_grt
 	$(call top_stage,grt,5_grt,TOP_TEST_FREE=1)
 	$(call top_stage,report,5_report_func,SIGNOFF_MODE=func REPORT_STAGE=5_grt REPORT_PARASITICS=$(TOP_DIR)/5_grt.spef)
@@ -248,10 +256,19 @@ $(TOP_DIR)/stamps/6_route: STAMP_SETTINGS = $(TOP_ROUTE_ITERATIONS)
 $(TOP_DIR)/6_route.odb: $(TOP_DIR)/stamps/6_route
 	$(call top_stage,route,6_route)
 
+# timing ECO on the route's extraction, routing only the touched nets
+$(TOP_DIR)/stamps/6_1_eco: $(TOP_DIR)/6_route.odb
+$(TOP_DIR)/stamps/6_1_eco: STAMP_INPUTS = $(TOP_DIR)/6_route.odb flow/top_eco.tcl flow/eco.tcl $(TOP_TIMING_SCRIPTS)
+$(TOP_DIR)/stamps/6_1_eco: STAMP_SETTINGS = $(TOP_HOLD_MARGIN) $(TOP_TILE_EARLY_DERATE) $(TOP_ROUTE_ITERATIONS) \
+	$(TOP_ROUTING_ADJUSTMENT)
+$(TOP_DIR)/6_1_eco.odb: $(TOP_DIR)/stamps/6_1_eco
+	$(call top_stage,eco,6_1_eco,TOP_TEST_FREE=1 RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules)
+	@cat $(TOP_REPORTS)/6_1_before_eco.txt $(TOP_REPORTS)/6_1_eco.txt | grep 'stage\|_wns_'
+
 # fill, final database, DEF, netlist and SPEF, and timing on the extraction
 TOP_FINAL := $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef
-$(TOP_DIR)/stamps/7_final: $(TOP_DIR)/6_route.odb
-$(TOP_DIR)/stamps/7_final: STAMP_INPUTS = $(TOP_DIR)/6_route.odb flow/top_finish.tcl $(TOP_TIMING_SCRIPTS)
+$(TOP_DIR)/stamps/7_final: $(TOP_DIR)/6_1_eco.odb
+$(TOP_DIR)/stamps/7_final: STAMP_INPUTS = $(TOP_DIR)/6_1_eco.odb flow/top_finish.tcl $(TOP_TIMING_SCRIPTS)
 $(TOP_DIR)/stamps/7_final: STAMP_SETTINGS = $(TOP_FILL)
 $(TOP_FINAL) &: $(TOP_DIR)/stamps/7_final
 	$(call top_stage,finish,7_final,RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules)

@@ -369,6 +369,7 @@ detailed_placement
 # delay counts from the registers' mean arrival.
 set ::clock_tree_built 1
 read_constraints $::env(TOP_SDC) $::env(TOP_REPORTS)/4_check_sdc_tree.txt
+tile_view_hold_derate
 estimate_parasitics -placement
 
 # repair at both corners

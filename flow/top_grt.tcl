@@ -5,6 +5,7 @@ source $::env(FLOW_DIR)/top_corners.tcl
 source $::env(FLOW_DIR)/constraints.tcl
 set ::clock_tree_built 1
 read_constraints $::env(TOP_SDC) $::env(TOP_REPORTS)/5_check_sdc.txt
+tile_view_hold_derate
 
 # settings
 set_dont_use [get_lib_cells $::env(DONT_USE)]
@@ -23,11 +24,19 @@ set stage 5_grt_before_repair
 source $::env(FLOW_DIR)/top_timing.tcl
 
 # repair on routed wires, both corners
+# The second round repairs on the wires that the first round's legalization and
+# reroute left: in top_07 a single round ended at +1.2 ps setup and +10.0 ps
+# hold, and read -33.0 and -18.4 ps once rerouted.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -hold -hold_margin $::env(TOP_HOLD_MARGIN) -skip_last_gasp
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(TOP_REPORTS)/5_congestion_repair.rpt
+foreach round {1 2} {
+    repair_timing -setup -hold -hold_margin $::env(TOP_HOLD_MARGIN) -skip_last_gasp
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::env(TOP_REPORTS)/5_congestion_repair_$round.rpt
+    estimate_parasitics -global_routing
+    set stage 5_grt_repair_$round
+    source $::env(FLOW_DIR)/top_timing.tcl
+}
 check_placement -verbose
 global_connect
 

@@ -42,7 +42,8 @@ add_pdn_connect -grid sram -layers {M5 M6}
 # tiles
 # A tile's supply pins are its M6 straps. Only the top's M7 straps and the
 # mesh above cross it.
-define_pdn_grid -name tile -macro -cells mvu_tile -voltage_domains CORE -halo {0 0 0 0}
+define_pdn_grid -name tile -macro -cells mvu_tile -voltage_domains CORE \
+    -halo [lrepeat 4 $::env(TOP_TILE_PDN_HALO)]
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
