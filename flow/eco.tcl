@@ -1,7 +1,6 @@
 # Timing ECO on a routed database
 # The caller reads the database, the Liberty, the SDC and the routed parasitics
-# (read_spef), then calls eco_repair. Only nets whose pins were added, moved or
-# resized lose their wires; the router then routes those and leaves the rest.
+# (read_spef), then makes its edits between eco_begin and eco_end, and routes.
 
 # Every placed instance with its master and location, to find what a repair touched.
 proc eco_snapshot {} {
@@ -35,23 +34,36 @@ proc eco_touched_nets {before} {
     return [dict values $nets]
 }
 
-# Repair setup and hold on the annotated parasitics, legalize, and strip the
-# wires of every touched net for the router. Returns the number of such nets.
-proc eco_repair {hold_margin} {
-    set before [eco_snapshot]
+# An ECO opens with a snapshot and the router's incremental mode, so that it
+# sees every connection that the edits change.
+proc eco_begin {} {
+    set ::eco_before [eco_snapshot]
     global_route -start_incremental
-    repair_timing -setup -hold -hold_margin $hold_margin -skip_last_gasp
+}
+
+# An ECO closes by legalizing and routing again. The router routes every net
+# that has guides, and a session's global route gives every net guides, so
+# wires kept on untouched nets stood in the way of their own new routes: on
+# the routed tile, 261 hold buffers gave over 220,000 violations in the first
+# pass, with the untouched nets' guides cleared too. So every signal wire goes,
+# the new guides stay, and the router routes the whole design again. Returns
+# the number of nets that the edits touched.
+proc eco_end {extra_nets} {
     detailed_placement
-    set touched [eco_touched_nets $before]
+    set touched [dict create]
+    foreach net [concat [eco_touched_nets $::eco_before] $extra_nets] {
+        dict set touched [$net getName] $net
+    }
+    global_route -end_incremental
     set stripped 0
-    foreach net $touched {
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
             incr stripped
         }
     }
-    global_route -end_incremental
-    puts "eco: [llength $touched] nets touched, $stripped wires removed"
-    return [llength $touched]
+    puts "eco: [dict size $touched] nets touched, every signal wire removed ($stripped)"
+    return [dict size $touched]
 }

@@ -55,6 +55,11 @@ TOP_CTS_DELAY_BUFFER ?= BUFx2_ASAP7_75t_L
 TOP_CTS_DELAY_STEP ?= 16
 # port register offset from the mean arrival that the tree stage corrects (ps)
 TOP_PORT_SKEW ?= 20
+# port register offset from the mean that the routed-database ECO corrects (ps)
+TOP_ECO_PORT_SKEW ?= 40
+# the same at global route, tighter for the detailed route's shift (ps)
+TOP_GRT_PORT_SKEW ?= 30
+TOP_ECO_ROUNDS ?= 1
 # registers that one leaf of the tree may take from another
 TOP_PORT_LEAF_ADD ?= 3
 # tile tree buffer, and the repeater spacing of its wires (um)
@@ -98,7 +103,7 @@ TOP_ENV = FLOW_DIR=$(CURDIR)/flow TOP_DIR=$(TOP_DIR) TOP_REPORTS=$(TOP_REPORTS) 
 	TOP_CTS_DELAY_BUFFER=$(TOP_CTS_DELAY_BUFFER) TOP_CTS_DELAY_STEP=$(TOP_CTS_DELAY_STEP) \
 	TOP_CTS_TILE_BUFFER=$(TOP_CTS_TILE_BUFFER) TOP_CTS_TRUNK_STEP=$(TOP_CTS_TRUNK_STEP) \
 	TOP_TILE_CLOCK_EARLY=$(TOP_TILE_CLOCK_EARLY) \
-	TOP_PORT_SKEW=$(TOP_PORT_SKEW) TOP_PORT_LEAF_ADD=$(TOP_PORT_LEAF_ADD) \
+	TOP_PORT_SKEW=$(TOP_PORT_SKEW) TOP_PORT_LEAF_ADD=$(TOP_PORT_LEAF_ADD) TOP_ECO_PORT_SKEW=$(TOP_ECO_PORT_SKEW) TOP_ECO_ROUNDS=$(TOP_ECO_ROUNDS) TOP_GRT_PORT_SKEW=$(TOP_GRT_PORT_SKEW) \
 	TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT) \
 	TOP_TILE_EARLY_DERATE=$(TOP_TILE_EARLY_DERATE) \
 	TOP_ROUTING_ADJUSTMENT=$(TOP_ROUTING_ADJUSTMENT) \
@@ -239,8 +244,10 @@ $(TOP_DIR)/5_1_balance.odb: $(TOP_DIR)/stamps/5_1_balance
 
 # global route on M2 to M7, and repair on its parasitics
 $(TOP_DIR)/stamps/5_grt: $(TOP_DIR)/5_1_balance.odb
-$(TOP_DIR)/stamps/5_grt: STAMP_INPUTS = $(TOP_DIR)/5_1_balance.odb flow/top_grt.tcl $(TOP_TIMING_SCRIPTS)
-$(TOP_DIR)/stamps/5_grt: STAMP_SETTINGS = $(TOP_ROUTING_ADJUSTMENT) $(TOP_HOLD_MARGIN) $(TOP_TILE_EARLY_DERATE)
+$(TOP_DIR)/stamps/5_grt: STAMP_INPUTS = $(TOP_DIR)/5_1_balance.odb flow/top_grt.tcl flow/top_port_clock.tcl \
+	$(TOP_TIMING_SCRIPTS)
+$(TOP_DIR)/stamps/5_grt: STAMP_SETTINGS = $(TOP_ROUTING_ADJUSTMENT) $(TOP_HOLD_MARGIN) $(TOP_TILE_EARLY_DERATE) \
+	$(TOP_GRT_PORT_SKEW) $(TOP_PORT_LEAF_ADD)
 $(TOP_DIR)/5_grt.odb: $(TOP_DIR)/stamps/5_grt
 	$(call top_stage,grt,5_grt,TOP_TEST_FREE=1)
 	$(call top_stage,report,5_report_func,SIGNOFF_MODE=func REPORT_STAGE=5_grt REPORT_PARASITICS=$(TOP_DIR)/5_grt.spef)
@@ -258,12 +265,13 @@ $(TOP_DIR)/6_route.odb: $(TOP_DIR)/stamps/6_route
 
 # timing ECO on the route's extraction, routing only the touched nets
 $(TOP_DIR)/stamps/6_1_eco: $(TOP_DIR)/6_route.odb
-$(TOP_DIR)/stamps/6_1_eco: STAMP_INPUTS = $(TOP_DIR)/6_route.odb flow/top_eco.tcl flow/eco.tcl $(TOP_TIMING_SCRIPTS)
+$(TOP_DIR)/stamps/6_1_eco: STAMP_INPUTS = $(TOP_DIR)/6_route.odb flow/top_eco.tcl flow/eco.tcl flow/top_port_clock.tcl \
+	$(TOP_TIMING_SCRIPTS)
 $(TOP_DIR)/stamps/6_1_eco: STAMP_SETTINGS = $(TOP_HOLD_MARGIN) $(TOP_TILE_EARLY_DERATE) $(TOP_ROUTE_ITERATIONS) \
-	$(TOP_ROUTING_ADJUSTMENT)
+	$(TOP_ROUTING_ADJUSTMENT) $(TOP_ECO_PORT_SKEW) $(TOP_PORT_LEAF_ADD) $(TOP_ECO_ROUNDS)
 $(TOP_DIR)/6_1_eco.odb: $(TOP_DIR)/stamps/6_1_eco
 	$(call top_stage,eco,6_1_eco,TOP_TEST_FREE=1 RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules)
-	@cat $(TOP_REPORTS)/6_1_before_eco.txt $(TOP_REPORTS)/6_1_eco.txt | grep 'stage\|_wns_'
+	@grep -H '_wns_\|port_register_offset' $(TOP_REPORTS)/6_1_*eco*.txt
 
 # fill, final database, DEF, netlist and SPEF, and timing on the extraction
 TOP_FINAL := $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef

@@ -1,13 +1,19 @@
 # mvu_top timing ECO on the routed database
 # Timing is read on the route's own extraction at SS and FF. Where setup at SS or
-# hold at either corner misses, the resizer repairs on those parasitics, only
-# the touched nets are routed again, and the result is extracted and reported.
+# hold at either corner misses, or a port register's clock lies more than
+# TOP_ECO_PORT_SKEW from the mean, port registers move to better leaves
+# or their tree buffers take earlier nets (flow/top_port_clock.tcl), the resizer
+# repairs on those parasitics, the design is routed again from the new guides
+# (flow/eco.tcl says why), and the result is extracted and reported, for up to
+# TOP_ECO_ROUNDS rounds.
 # With nothing to repair, the routed database passes through unchanged.
 
 read_db $::env(TOP_DIR)/6_route.odb
 source $::env(FLOW_DIR)/top_corners.tcl
 source $::env(FLOW_DIR)/constraints.tcl
 source $::env(FLOW_DIR)/eco.tcl
+source $::env(FLOW_DIR)/top_port_clock.tcl
+source $::env(FLOW_DIR)/top_port_registers.tcl
 set ::clock_tree_built 1
 read_constraints $::env(TOP_SDC) $::env(TOP_REPORTS)/6_1_check_sdc.txt
 tile_view_hold_derate
@@ -45,18 +51,34 @@ read_extraction $::env(TOP_DIR)/6_1_route.spef
 set stage 6_1_before_eco
 source $::env(FLOW_DIR)/top_timing.tcl
 
-if {[misses]} {
-    set touched [eco_repair $::env(TOP_HOLD_MARGIN)]
-    detailed_route -output_drc $::env(TOP_REPORTS)/6_1_eco_drc.rpt \
+set port_cells [port_registers]
+
+# Each round moves clocks and repairs on the extraction of the round before,
+# and ends routed and extracted.
+for {set round 1} {$round <= $::env(TOP_ECO_ROUNDS)} {incr round} {
+    set port_offset [port_clock_offset $port_cells]
+    puts [format "eco round %d: port register offset %.1f ps, limit %s ps" $round $port_offset \
+        $::env(TOP_ECO_PORT_SKEW)]
+    if {![misses] && $port_offset <= $::env(TOP_ECO_PORT_SKEW)} {
+        puts "eco round $round: nothing to repair"
+        break
+    }
+    eco_begin
+    set clock_nets [port_clock_reparent $port_cells $::env(TOP_ECO_PORT_SKEW) 60 80]
+    lappend clock_nets {*}[port_clock_leaves $port_cells $::env(TOP_ECO_PORT_SKEW) $::env(TOP_PORT_LEAF_ADD) 60]
+    repair_timing -setup -hold -hold_margin $::env(TOP_HOLD_MARGIN) -skip_last_gasp
+    eco_end $clock_nets
+    detailed_route -output_drc $::env(TOP_REPORTS)/6_1_eco_${round}_drc.rpt \
         -drc_report_iter_step 5 -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -verbose 1
     if {![design_is_routed]} {
-        error "eco: mvu_top has unrouted nets"
+        error "eco: mvu_top has unrouted nets after round $round"
     }
-    read_extraction $::env(TOP_DIR)/6_1_eco.spef
-} else {
-    puts "eco: nothing to repair"
+    read_extraction $::env(TOP_DIR)/6_1_eco_$round.spef
+    set stage 6_1_eco_$round
+    source $::env(FLOW_DIR)/top_timing.tcl
 }
 set stage 6_1_eco
 source $::env(FLOW_DIR)/top_timing.tcl
+puts [format "eco: port register offset %.1f ps at the end" [port_clock_offset $port_cells]]
 
 write_db $::env(TOP_DIR)/6_1_eco.odb

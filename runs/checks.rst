@@ -612,3 +612,73 @@ The flow's own report on the same database, with the tile's FF view in place of 
 2,706 top drivers had no parasitics and 2,521 had some, because a net that crosses a tile port keeps the wire of one level only; the top netlist written from the database also names a few nets differently from the route's SPEF.
 In mode shift the sessions read setup +185.4 ps and hold -66.9 ps at SS, and setup +459.5 ps and hold -86.1 ps at FF, on the same paths out of the tiles.
 They leave 53,589 endpoints unconstrained, the flops behind clock gates whose enable is held at 1, which OpenSTA does not time, so that count does not decide the verdict in shift.
+
+Flat timing on SPEFs joined at the tile pins
+--------------------------------------------
+
+sta keys a net's parasitic network by the highest net that the net connects to.
+A net that crosses a tile port therefore took one network only: the top's, which has no node for the driver inside the tile.
+That driver then saw its pin loads and none of the top's wire, and so did the tile clock pin.
+On the global route of top_07 this made paths out of the tiles 40 to 65 ps early, and it is what the earlier tables read as the tile's view hiding hold.
+
+``scripts/spef_stitch.py`` now joins the two levels before each flat session (``make flat-timing`` runs it into ``FLAT_DIR``).
+Into every top net that reaches a pin of a tile, it copies the tile's own network of that port's net under the instance path, and joins the two at the pin's node.
+The tile's SPEF is then read without its port nets, once for each tile.
+Coupling from a tile port net to another tile net becomes capacitance to ground at its own node. Some of the other nets' names do not resolve from the top in sta, and sta grounds coupling in any case.
+The script stops on a line that it does not parse, a tile port without a net, a tile net on two ports, and a tile pin that the tile's SPEF does not list.
+
+On the global route of top_07 (the same netlist and SPEFs as the table above), with the stitched SPEFs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - hold TNS (ps)
+     - partly annotated drivers
+     - SPEF warnings
+   * - FF, ``func``, before
+     - 167.7
+     - -86.1
+     - -19,103
+     - 2,521
+     - 0
+   * - FF, ``func``, stitched
+     - 199.5
+     - -20.6
+     - -2,542
+     - 0
+     - 0
+   * - SS, ``func``, before
+     - -40.2
+     - -66.9
+     - -3,677.7
+     - 2,521
+     - 0
+   * - SS, ``func``, stitched
+     - -33.0
+     - -5.8
+     - -28.5
+     - 0
+     - 0
+
+The flow's own report of that database, with the tiles as their views, read -33.0 ps of setup at SS and -18.4 ps of hold at FF, so flat timing and the views now agree within a few ps.
+The worst flat hold at FF is still a path out of a tile, ``tiles[14].u_tile/t1_bc_act[11]`` to the ``scan_out[115]`` port register at -20.6 ps, where the views read a few ps better, as expected of a view that holds the tile's late arcs only.
+The accumulate loop still reads 169.2 ps in all 16 tiles.
+A first stitched session, before coupling was grounded, read -23.8 ps of hold and failed on 2,544 ``read_spef`` warnings, all of them coupling nodes in other tile nets.
+
+Bad inputs of the stitch, each run by hand on the same files:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - bad input
+     - result
+   * - the tile's SPEF without the net of port ``scan_out[4]``
+     - exit status 1, ``FAIL ... ports without a net: ['scan_out[4]']``
+   * - the top's SPEF with a resistance line of four fields and a word
+     - exit status 1, ``FAIL bad_top_line.spef:302755: resistance line not understood``
+   * - the top's SPEF naming ``tiles\[13\].u_tile:scan_out[9]``, which the tile does not have
+     - exit status 1, ``FAIL ... names a port that ... final.spef does not list``
