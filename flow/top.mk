@@ -55,9 +55,8 @@ TOP_CTS_DELAY_BUFFER ?= BUFx2_ASAP7_75t_L
 TOP_CTS_DELAY_STEP ?= 16
 # port register offset from the mean arrival that the tree stage corrects (ps)
 TOP_PORT_SKEW ?= 20
-# port register offset from the mean that the routed-database ECO corrects (ps)
-TOP_ECO_PORT_SKEW ?= 40
-# the same at global route, tighter for the detailed route's shift (ps)
+# port register offset from the mean that the balance stage corrects on its
+# global route, tighter than the 58.8 ps window for the detailed route's shift (ps)
 TOP_GRT_PORT_SKEW ?= 30
 TOP_ECO_ROUNDS ?= 1
 # registers that one leaf of the tree may take from another
@@ -103,7 +102,7 @@ TOP_ENV = FLOW_DIR=$(CURDIR)/flow TOP_DIR=$(TOP_DIR) TOP_REPORTS=$(TOP_REPORTS) 
 	TOP_CTS_DELAY_BUFFER=$(TOP_CTS_DELAY_BUFFER) TOP_CTS_DELAY_STEP=$(TOP_CTS_DELAY_STEP) \
 	TOP_CTS_TILE_BUFFER=$(TOP_CTS_TILE_BUFFER) TOP_CTS_TRUNK_STEP=$(TOP_CTS_TRUNK_STEP) \
 	TOP_TILE_CLOCK_EARLY=$(TOP_TILE_CLOCK_EARLY) \
-	TOP_PORT_SKEW=$(TOP_PORT_SKEW) TOP_PORT_LEAF_ADD=$(TOP_PORT_LEAF_ADD) TOP_ECO_PORT_SKEW=$(TOP_ECO_PORT_SKEW) TOP_ECO_ROUNDS=$(TOP_ECO_ROUNDS) TOP_GRT_PORT_SKEW=$(TOP_GRT_PORT_SKEW) \
+	TOP_PORT_SKEW=$(TOP_PORT_SKEW) TOP_PORT_LEAF_ADD=$(TOP_PORT_LEAF_ADD) TOP_ECO_ROUNDS=$(TOP_ECO_ROUNDS) TOP_GRT_PORT_SKEW=$(TOP_GRT_PORT_SKEW) \
 	TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT) \
 	TOP_TILE_EARLY_DERATE=$(TOP_TILE_EARLY_DERATE) \
 	TOP_ROUTING_ADJUSTMENT=$(TOP_ROUTING_ADJUSTMENT) \
@@ -236,18 +235,17 @@ $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/stamps/4_cts
 # tile clock branches balanced on a global route
 $(TOP_DIR)/stamps/5_1_balance: $(TOP_DIR)/4_cts.odb
 $(TOP_DIR)/stamps/5_1_balance: STAMP_INPUTS = $(TOP_DIR)/4_cts.odb flow/top_balance.tcl flow/top_tile_clock.tcl \
-	$(TOP_TIMING_SCRIPTS)
-$(TOP_DIR)/stamps/5_1_balance: STAMP_SETTINGS = $(TOP_ROUTING_ADJUSTMENT) $(TOP_CTS_DELAY_BUFFER) $(TOP_CTS_DELAY_STEP)
+	flow/top_port_clock.tcl $(TOP_TIMING_SCRIPTS)
+$(TOP_DIR)/stamps/5_1_balance: STAMP_SETTINGS = $(TOP_ROUTING_ADJUSTMENT) $(TOP_CTS_DELAY_BUFFER) $(TOP_CTS_DELAY_STEP) \
+	$(TOP_GRT_PORT_SKEW) $(TOP_PORT_LEAF_ADD)
 $(TOP_DIR)/5_1_balance.odb: $(TOP_DIR)/stamps/5_1_balance
 	$(call top_stage,balance,5_1_balance,TOP_TEST_FREE=1)
 	@grep 'tile clock lead' $(TOP_DIR)/logs/5_1_balance.log
 
 # global route on M2 to M7, and repair on its parasitics
 $(TOP_DIR)/stamps/5_grt: $(TOP_DIR)/5_1_balance.odb
-$(TOP_DIR)/stamps/5_grt: STAMP_INPUTS = $(TOP_DIR)/5_1_balance.odb flow/top_grt.tcl flow/top_port_clock.tcl \
-	$(TOP_TIMING_SCRIPTS)
-$(TOP_DIR)/stamps/5_grt: STAMP_SETTINGS = $(TOP_ROUTING_ADJUSTMENT) $(TOP_HOLD_MARGIN) $(TOP_TILE_EARLY_DERATE) \
-	$(TOP_GRT_PORT_SKEW) $(TOP_PORT_LEAF_ADD)
+$(TOP_DIR)/stamps/5_grt: STAMP_INPUTS = $(TOP_DIR)/5_1_balance.odb flow/top_grt.tcl $(TOP_TIMING_SCRIPTS)
+$(TOP_DIR)/stamps/5_grt: STAMP_SETTINGS = $(TOP_ROUTING_ADJUSTMENT) $(TOP_HOLD_MARGIN) $(TOP_TILE_EARLY_DERATE)
 $(TOP_DIR)/5_grt.odb: $(TOP_DIR)/stamps/5_grt
 	$(call top_stage,grt,5_grt,TOP_TEST_FREE=1)
 	$(call top_stage,report,5_report_func,SIGNOFF_MODE=func REPORT_STAGE=5_grt REPORT_PARASITICS=$(TOP_DIR)/5_grt.spef)
@@ -268,7 +266,7 @@ $(TOP_DIR)/stamps/6_1_eco: $(TOP_DIR)/6_route.odb
 $(TOP_DIR)/stamps/6_1_eco: STAMP_INPUTS = $(TOP_DIR)/6_route.odb flow/top_eco.tcl flow/eco.tcl flow/top_port_clock.tcl \
 	$(TOP_TIMING_SCRIPTS)
 $(TOP_DIR)/stamps/6_1_eco: STAMP_SETTINGS = $(TOP_HOLD_MARGIN) $(TOP_TILE_EARLY_DERATE) $(TOP_ROUTE_ITERATIONS) \
-	$(TOP_ROUTING_ADJUSTMENT) $(TOP_ECO_PORT_SKEW) $(TOP_PORT_LEAF_ADD) $(TOP_ECO_ROUNDS)
+	$(TOP_ROUTING_ADJUSTMENT) $(TOP_ECO_ROUNDS)
 $(TOP_DIR)/6_1_eco.odb: $(TOP_DIR)/stamps/6_1_eco
 	$(call top_stage,eco,6_1_eco,TOP_TEST_FREE=1 RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules)
 	@grep -H '_wns_\|port_register_offset' $(TOP_REPORTS)/6_1_*eco*.txt

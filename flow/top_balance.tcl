@@ -22,6 +22,22 @@ estimate_parasitics -global_routing
 set stage 5_1_before_balance
 source $::env(FLOW_DIR)/top_timing.tcl
 
+# port register clocks, aimed within TOP_GRT_PORT_SKEW of the mean on these
+# wires, which leaves room for the detailed route's own shift. They move here,
+# ahead of the tile branches, because the resizer refuses a session whose clock
+# nets were edited (EST-0104), and this stage writes its database for a fresh one.
+source $::env(FLOW_DIR)/top_port_clock.tcl
+source $::env(FLOW_DIR)/top_port_registers.tcl
+set port_cells [port_registers]
+puts [format "port register offset %.1f ps before" [port_clock_offset $port_cells]]
+global_route -start_incremental
+port_clock_reparent $port_cells $::env(TOP_GRT_PORT_SKEW) 60 80
+port_clock_leaves $port_cells $::env(TOP_GRT_PORT_SKEW) $::env(TOP_PORT_LEAF_ADD) 60
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+puts [format "port register offset %.1f ps after" [port_clock_offset $port_cells]]
+
 # tile branches on routed wires
 # The tree stage aimed every tile branch a little early on estimated wires.
 # Here delay buffers bring each tile clock pin to its target on the global

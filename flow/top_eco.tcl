@@ -1,11 +1,10 @@
 # mvu_top timing ECO on the routed database
 # Timing is read on the route's own extraction at SS and FF. Where setup at SS or
-# hold at either corner misses, or a port register's clock lies more than
-# TOP_ECO_PORT_SKEW from the mean, port registers move to better leaves
-# or their tree buffers take earlier nets (flow/top_port_clock.tcl), the resizer
-# repairs on those parasitics, the design is routed again from the new guides
-# (flow/eco.tcl says why), and the result is extracted and reported, for up to
-# TOP_ECO_ROUNDS rounds.
+# hold at either corner misses, the resizer repairs on those parasitics, the
+# design is routed again from the new guides (flow/eco.tcl says why), and the
+# result is extracted and reported, for up to TOP_ECO_ROUNDS rounds. Port
+# register clocks are moved at the balance stage, not here: the resizer refuses
+# a session whose clock nets were edited (EST-0104). Their offset is reported.
 # With nothing to repair, the routed database passes through unchanged.
 
 read_db $::env(TOP_DIR)/6_route.odb
@@ -53,21 +52,17 @@ source $::env(FLOW_DIR)/top_timing.tcl
 
 set port_cells [port_registers]
 
-# Each round moves clocks and repairs on the extraction of the round before,
+# Each round repairs on the extraction of the round before,
 # and ends routed and extracted.
 for {set round 1} {$round <= $::env(TOP_ECO_ROUNDS)} {incr round} {
-    set port_offset [port_clock_offset $port_cells]
-    puts [format "eco round %d: port register offset %.1f ps, limit %s ps" $round $port_offset \
-        $::env(TOP_ECO_PORT_SKEW)]
-    if {![misses] && $port_offset <= $::env(TOP_ECO_PORT_SKEW)} {
+    puts [format "eco round %d: port register offset %.1f ps" $round [port_clock_offset $port_cells]]
+    if {![misses]} {
         puts "eco round $round: nothing to repair"
         break
     }
     eco_begin
-    set clock_nets [port_clock_reparent $port_cells $::env(TOP_ECO_PORT_SKEW) 60 80]
-    lappend clock_nets {*}[port_clock_leaves $port_cells $::env(TOP_ECO_PORT_SKEW) $::env(TOP_PORT_LEAF_ADD) 60]
     repair_timing -setup -hold -hold_margin $::env(TOP_HOLD_MARGIN) -skip_last_gasp
-    eco_end $clock_nets
+    eco_end {}
     detailed_route -output_drc $::env(TOP_REPORTS)/6_1_eco_${round}_drc.rpt \
         -drc_report_iter_step 5 -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -verbose 1
     if {![design_is_routed]} {

@@ -23,21 +23,6 @@ estimate_parasitics -global_routing
 set stage 5_grt_before_repair
 source $::env(FLOW_DIR)/top_timing.tcl
 
-# port register clocks, aimed within TOP_GRT_PORT_SKEW of the mean on these
-# wires, which leaves room for the detailed route's own shift
-source $::env(FLOW_DIR)/top_port_clock.tcl
-source $::env(FLOW_DIR)/top_port_registers.tcl
-set port_cells [port_registers]
-puts [format "port register offset %.1f ps before" [port_clock_offset $port_cells]]
-global_route -start_incremental
-port_clock_reparent $port_cells $::env(TOP_GRT_PORT_SKEW) 60 80
-port_clock_leaves $port_cells $::env(TOP_GRT_PORT_SKEW) $::env(TOP_PORT_LEAF_ADD) 60
-global_route -end_incremental -congestion_report_file $::env(TOP_REPORTS)/5_congestion_ports.rpt
-estimate_parasitics -global_routing
-puts [format "port register offset %.1f ps after" [port_clock_offset $port_cells]]
-set stage 5_grt_ports
-source $::env(FLOW_DIR)/top_timing.tcl
-
 # repair on routed wires, both corners
 # The second round repairs on the wires that the first round's legalization and
 # reroute left: in top_07 a single round ended at +1.2 ps setup and +10.0 ps
