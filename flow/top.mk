@@ -58,7 +58,9 @@ TOP_PORT_SKEW ?= 20
 # port register offset from the mean that the balance stage corrects on its
 # global route, tighter than the 58.8 ps window for the detailed route's shift (ps)
 TOP_GRT_PORT_SKEW ?= 30
-TOP_ECO_ROUNDS ?= 1
+# repair rounds of the routed-database ECO (flow/top_eco.tcl); each routes the
+# whole top again, about 1.5 h on 12 threads, so the default reports only
+TOP_ECO_ROUNDS ?= 0
 # registers that one leaf of the tree may take from another
 TOP_PORT_LEAF_ADD ?= 3
 # tile tree buffer, and the repeater spacing of its wires (um)

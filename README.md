@@ -6,7 +6,9 @@ Each tile has four lanes, so the engine completes 64 fused BF16 multiply-adds in
 
 ![placed top](runs/top_place.png)
 
-The engine is **not signed off**. The tile is routed to GDS and its whole `signoff run` gives SIGNOFF PASS (run tile_08). The top has been placed, clocked and globally routed without overflow on the frozen RTL, and its detailed route was still converging when this record was written (run top_07), so the top has no GDS and no sign-off run yet. Its known misses are listed below and in `signoff/pending`.
+The engine is **not signed off**. The tile is routed to GDS and its whole `signoff run` gives SIGNOFF PASS (run tile_08). The top is routed to GDS on the frozen RTL with no router violation (run top_08). On its extraction it meets setup at SS by 20.8 ps and misses hold at FF by 31.9 ps, on the weight SRAM read registers into tile 15. Its first whole `signoff run` was started on that GDS, and what it had reported when this record was written is in runs/top_08.rst. The known misses are listed below and in `signoff/pending`.
+
+![routed top](runs/top_routed.png)
 
 ## Targets and results
 
@@ -17,9 +19,9 @@ The engine is **not signed off**. The tile is routed to GDS and its whole `signo
 | coverage | 90% of lines and branches | 100% lines, 99.0% branches (top); 100%, 100% (tile) | CI, tile_08 |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 20 of 20; the survivor is equivalent | `signoff run signoff/mvu_top.toml --only mutants` |
 | tile cells | about 25,000 at four lanes | 25,342 at synthesis, 26,131 routed | tile_08 |
-| top cells | about 14,000 | 13,429 of its own at synthesis, 29,401 after repair at global route | top_07 |
+| top cells | about 14,000 | 13,429 of its own at synthesis, 30,249 routed | top_08 |
 | tile outline | cell area / 0.62 at 1:1.4 | 59.616 x 84.240 um | tile_05 |
-| top outline | two rows of eight, channels at most 10 um | 576.288 x 231.660 um, 4.32 um channels | `make check-top-floorplan` |
+| top outline | two rows of eight, channels at most 10 um | 576.288 x 231.660 um, 4.32 um channels | `make check-top-floorplan` on top_08, 24 of 24 |
 | tile setup at SS, 5% OCV, 35 ps | slack at least 0 | +141.4 ps | tile_08 sign-off |
 | accumulate loop (own path group) | slack at least 0 in every tile | +169.2 ps in the tile | tile_08 |
 | tile hold at FF | slack at least 0 | +3.9 ps | tile_08 sign-off |
@@ -27,13 +29,14 @@ The engine is **not signed off**. The tile is routed to GDS and its whole `signo
 | tile DRC and LVS | no class beyond a stock block's | 0 beyond 11,760 stock markers, LVS clean | tile_08 |
 | tile static IR drop | at most 0.5% | 0.285% (7.15 mW) | tile_08 |
 | file entry to adder | at most 20 um | 13.7 um | `make check-file-distance` on tile_08 |
-| top setup at SS | slack at least 0 | -33.0 ps at global route (reset fanout to the collector) | top_07 |
-| top hold at FF | slack at least 0 | -18.4 ps at global route, -86.1 ps flat in func and in shift | top_07, `make flat-timing` |
-| accumulate loop at the top, each tile its own group | slack at least 0 in every tile | +169.2 ps in all 16 tiles, flat at SS | `make flat-timing` on top_07 |
-| port register offset from the mean, SS | at most 5% of the period (58.8 ps) | 78.1 ps at global route | top_07 |
-| `clk` insertion at the port registers, SS | at most 400 ps | 742.8 ps at global route | top_07 |
+| top setup at SS | slack at least 0 | +20.8 ps on the route's extraction | top_08 |
+| top hold at FF | slack at least 0 | -31.9 ps on the route's extraction (weight SRAM read registers into tile 15), +19.4 ps at SS | top_08 |
+| accumulate loop at the top, each tile its own group | slack at least 0 in every tile | +169.2 ps in all 16 tiles, flat at SS | `make flat-timing` on top_08's global route |
+| port register offset from the mean | at most 5% of the period (58.8 ps) | 47.6 ps at SS, 39.6 ps at FF, routed | top_08 |
+| `clk` insertion at the port registers, SS | at most 400 ps | 690.8 ps routed | top_08 |
+| top detailed route | no violation | 0 after 29 iterations, 1 h 32 min on 12 threads | top_08 |
 | scan chains | at most 500 flops, every chain shifts | tile 8 chains of 296 or 297; top 140 chains, tile chains 298 or 299 | `scripts/scan_shift.sh` |
-| SLVT share | at most 35% at each level | 0.28% tile, 0.1% top | `scripts/check_vt_mix.tcl`, top_07 |
+| SLVT share | at most 35% at each level | 0.28% tile, 0.08% top | `scripts/check_vt_mix.tcl`, top_08 |
 
 Figures from OpenROAD's own reports are estimates until the sign-off command reads the routed layout.
 The SRAM has only a typical timing view, so every SRAM figure is an estimate.
@@ -50,14 +53,13 @@ A later RTL change needs a reason from a report, a review or a failing test.
 Closed: the specification, interface, reference model and RTL of both levels, the testbench with its 12 runs, coverage and mutants, and the tile, which is signed off.
 
 Open:
-- the top's setup at SS on the reset fanout from the core reset synchronizer to the collector, and its hold at FF inside the spine (top_07);
-- the port register offset and the 400 ps insertion budget at the top (design review R11);
-- the top's detailed route, GDS and whole sign-off run, and the ECO that its misses call for. The route had 8 violations left at its 36th iteration, all at the west edge, where the first M5 supply strap (0.3 um from the edge) and its vias crowd the M4 input pins;
-- flat timing, which on the top's global route misses setup by 40.2 ps at SS and hold by 86.1 ps at FF (the tile's FF view hides about 60 ps of hold on the paths out of the tiles), and the port-clock check (runs/checks.rst);
-- the top scan shift and the SRAM power check on the routed top, which need its final database and its sign-off run.
+- the top's hold at FF on its extraction, -31.9 ps (TNS -2,751 ps), on the paths from `tiles[15].u_wgt_mem.rdata` into tile 15, and -26.3 ps in mode shift (top_08). The global route had left +8.3 ps, so routing cost about 40 ps of hold there. The fix is the ECO stage with one round (`TOP_ECO_ROUNDS=1`), which routes the whole top again (about 1.5 h), or a larger hold margin at global route;
+- the 400 ps insertion budget at the top's port registers, 690.8 ps routed (design review R11);
+- the top's whole `signoff run` (runs/top_08.rst has what it reported by the time of this record), and the own checks that need its results (`check-sram-power`);
+- flat timing on the final top (runs/checks.rst).
 
 Own checks that stand where the sign-off command does not judge, each a make target: `check-scan-shift-tile`, `check-scan-shift-top`, `check-four-state`, `check-vt-mix-tile`, `check-vt-mix-top`, `check-floorplan`, `check-top-floorplan`, `check-file-distance`, `flat-timing` (with the accumulate loop of every tile), `port-clock` and `check-sram-power`.
-Known limits of flat timing: OpenSTA passes no edge through a clock gate whose enable is held at 1, so in shift mode the gated flops are not timed there (sign-off times them), and a net that crosses a tile port keeps the wire of one level only.
+Known limit of flat timing: OpenSTA passes no edge through a clock gate whose enable is held at 1, so in shift mode the gated flops are not timed there (sign-off times them). Nets that cross a tile port are timed on the two levels' SPEFs joined at the pin (`scripts/spef_stitch.py`).
 
 ## Building and testing
 
@@ -71,7 +73,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the model's self-c
 | `make tile-route` | tile clock tree, routing, cleanup, fill and GDS |
 | `make tile-views` | the tile's LEF and its Liberty at SS, FF and TT, each from a session of its own |
 | `make synth-top`, `make top-place`, `make top-cts`, `make top-grt` | top synthesis, placement, clock tree, tile clock balance and global route (`build/mvu_top/`) |
-| `make top-route`, `make top-final`, `make top-gds` | top detailed route, fill, extraction and GDS |
+| `make top-route`, `make top-eco`, `make top-final`, `make top-gds` | top detailed route, timing ECO on the route's extraction (reports only unless `TOP_ECO_ROUNDS` is set), fill, extraction and GDS |
 | `scripts/xcheck.sh` | four-state reset check of the top in Icarus |
 
 `build/` is a link to a folder under `/var/cache` on our machines and a plain folder elsewhere. Every result rebuilds from the committed files.
