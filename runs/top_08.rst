@@ -89,7 +89,7 @@ Sign-off run
 ------------
 
 ``signoff run signoff/mvu_top.toml -j 10 --record --out build/signoff_top`` was started on the final database and GDS at 06:28.
-When this record was written, 23 checks had reported and ``drc`` was still running (16 of its windows done).
+When this record was written, 27 checks had reported, and ``drc`` was still running (60 of its 279 windows done at 06:53), as were ``routing``, ``ir`` and the project checks after them.
 The run's verdict and its record in ``runs/signoff.csv`` are therefore not part of this record.
 
 .. list-table::
@@ -97,8 +97,10 @@ The run's verdict and its record in ``runs/signoff.csv`` are therefore not part 
 
    * - check
      - result
-   * - lock, size, design, equiv, bench, coverage, crossings, gatesim, rtl, grid, placement, parasitics, macros, corners, power, mutants
+   * - lock, size, design, equiv, bench, coverage, crossings, gatesim, rtl, grid, placement, parasitics, macros, corners, power, mutants, sdc, constrained, exceptions
      - pass
+   * - clocks
+     - fail on clock slew at TT only: 153.75 ps at ``scan_out[64]$_DFF_P_/CLK`` against 60 ps, 72 of 4,437 clock pins over, in both modes. The port register offset passes at every corner. ``scan_out[64]`` is one of the registers that the balance stage moved to a leaf up to 60 um away, so those moves need a slew bound
    * - structure
      - fail, 102 constant outputs: ``res_data[255:154]``, which the interface ties to zero. They are now listed under ``[[allow]]`` with that reason, and ``signoff run signoff/mvu_top.toml --only structure`` on the same netlist then passed (7 of 7, 102 listed constant outputs)
    * - slack
@@ -110,7 +112,7 @@ The run's verdict and its record in ``runs/signoff.csv`` are therefore not part 
    * - antenna, frozen, rebuilt
      - N/A (the kit has no antenna rules; nothing is frozen or rebuilt)
 
-Each failing check has a row in ``signoff/pending``. The slack and slew misses are for an ECO round, and the stubs for the GDS stream.
+Each failing check has a row in ``signoff/pending``. The slack and slew misses are for an ECO round, the clock slew for the balance stage's register moves, and the stubs for the GDS stream.
 
 Own checks on the routed top
 ----------------------------
@@ -131,4 +133,4 @@ Own checks on the routed top
    * - ``make flat-timing-FF-func``
      - fail, hold -50.6 ps (TNS -5,236.7 ps) on the same paths into tile 15, setup +222.0 ps
    * - ``make check-scan-shift-top``
-     - the trace passed (140 chains, 42,373 of 42,373 scan flops, 881 clock gates); the shift simulation was still running when this record was written
+     - pass: the trace (140 chains, 42,373 of 42,373 scan flops, 881 clock gates) and the shift of all 140 chains (812 cycles at 10 ns, every clock gate held closed)
