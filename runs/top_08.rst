@@ -132,5 +132,11 @@ Own checks on the routed top
      - fail, setup +20.8 ps, hold -0.2 ps (TNS -0.2 ps), accumulate loop +169.2 ps in all 16 tiles, no SPEF warning and no partly annotated driver
    * - ``make flat-timing-FF-func``
      - fail, hold -50.6 ps (TNS -5,236.7 ps) on the same paths into tile 15, setup +222.0 ps
+   * - ``make flat-timing-SS-shift``
+     - pass, setup +211.8 ps, hold +23.6 ps; 53,589 gated-flop endpoints untimed in shift, which does not decide (runs/checks.rst)
+   * - ``make flat-timing-FF-shift``
+     - fail, hold -42.9 ps (TNS -1,920.5 ps) from ``column_drn_lane[14]`` into tile 15, setup +480.9 ps
+   * - ``make check-sram-power``
+     - pass, 17 SRAMs at 3.02 to 3.04 mW (Liberty 2.42 to 2.44 mW from sign-off's power table, plus 0.6 mW)
    * - ``make check-scan-shift-top``
      - pass: the trace (140 chains, 42,373 of 42,373 scan flops, 881 clock gates) and the shift of all 140 chains (812 cycles at 10 ns, every clock gate held closed)

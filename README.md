@@ -57,8 +57,8 @@ Open:
 - the top's clock slew at TT, 153.75 ps at the port registers that the balance stage moved to far leaves (limit 60 ps), and the slew of the `scan_mode` input net, 523 ps at SS (limit 320 ps), which the flow never buffered because the port is under case analysis (top_08);
 - 6 router stubs on M2 that the DEF-to-GDS stream loses, so the top's LVS fails on `gds/wires` (top_08);
 - the 400 ps insertion budget at the top's port registers, 690.8 ps routed (design review R11);
-- the top's whole `signoff run` (runs/top_08.rst has what it reported by the time of this record), and the own checks that need its results (`check-sram-power`);
-- flat timing on the final top (runs/checks.rst).
+- the top's whole `signoff run`, whose `drc` was still running when this record was written (runs/top_08.rst has what it had reported);
+- flat timing on the routed top, which fails on the same hold paths into tile 15 (-50.6 ps at FF in func, -42.9 ps in shift).
 
 Own checks that stand where the sign-off command does not judge, each a make target: `check-scan-shift-tile`, `check-scan-shift-top`, `check-four-state`, `check-vt-mix-tile`, `check-vt-mix-top`, `check-floorplan`, `check-top-floorplan`, `check-file-distance`, `flat-timing` (with the accumulate loop of every tile), `port-clock` and `check-sram-power`.
 Known limit of flat timing: OpenSTA passes no edge through a clock gate whose enable is held at 1, so in shift mode the gated flops are not timed there (sign-off times them). Nets that cross a tile port are timed on the two levels' SPEFs joined at the pin (`scripts/spef_stitch.py`).
