@@ -2,6 +2,7 @@ top_08: the top's second full pass, to GDS and sign-off
 =======================================================
 
 This run is ``make top-route`` with ``THREADS=12`` from the synthesized netlist of the frozen RTL (commit ``7aa0c0b``), followed by ``make top-gds top-routed-image`` with ``THREADS=12``.
+The flow, constraints and RTL are those of commit ``21b8132``, with ``TOP_ECO_ROUNDS=0`` on the command line of the second make; that value became the default in the next commit, so the committed flow rebuilds this run as it is.
 The tile is the signed-off tile of run tile_08. Its views were written again by ``make tile-views`` before the floorplan, from the same routed tile, each corner in a session of its own.
 
 What changed since top_07
