@@ -90,7 +90,7 @@ Sign-off run
 ------------
 
 ``signoff run signoff/mvu_top.toml -j 10 --record --out build/signoff_top`` was started on the final database and GDS at 06:28.
-When this record was written, 27 checks had reported, and ``drc`` was still running (60 of its 279 windows done at 06:53), as were ``routing``, ``ir`` and the project checks after them.
+When this record was written, 29 checks had reported, and ``drc`` was still running (196 of its 279 windows done at 07:11), as were the project checks after it.
 The run's verdict and its record in ``runs/signoff.csv`` are therefore not part of this record.
 
 .. list-table::
@@ -110,6 +110,10 @@ The run's verdict and its record in ``runs/signoff.csv`` are therefore not part 
      - fail on slew: 21 pins over the SDC's 320 ps at SS, 4 at TT, 3 at FF. The worst are the ``scan_mode`` input's loads (523 ps at SS), which the flow never buffered because the port is under case analysis; the rest are placement buffers at 322 to 389 ps
    * - lvs
      - fail on ``gds/wires``: 6 router stubs on M2, each 3 nm long and ending in an explicit zero extension in the DEF (``( 563730 * ) ( 563733 * 0 )``), are in the database and not in the GDS, which KLayout streams from the DEF. The other 6 items pass
+   * - ir
+     - pass, static drop within 1.5% on both supplies, from the bump points of ``scripts/power_sources.toml``
+   * - routing
+     - fail, 5 of 21 items: 22,137 ``Min_Area`` markers on M2 and some 3,500 ``Corner_Spacing`` markers on M2 to M6, among others. Sign-off notes that no wire has a patch. The router's patches were in ``6_route.odb``, but the ECO stage ran ``extract_parasitics`` on it and then wrote ``6_1_eco.odb``, which drops them. The final stage's own rule (write the database before extracting) came too late. The ECO stage has to pass the routed database through untouched when it repairs nothing, and to write it before extracting when it does
    * - antenna, frozen, rebuilt
      - N/A (the kit has no antenna rules; nothing is frozen or rebuilt)
 

@@ -55,6 +55,7 @@ Closed: the specification, interface, reference model and RTL of both levels, th
 Open:
 - the top's hold at FF on its extraction, -31.9 ps (TNS -2,751 ps), on the paths from `tiles[15].u_wgt_mem.rdata` into tile 15, and -26.3 ps in mode shift (top_08). The global route had left +8.3 ps, so routing cost about 40 ps of hold there. The fix is the ECO stage with one round (`TOP_ECO_ROUNDS=1`), which routes the whole top again (about 1.5 h), or a larger hold margin at global route;
 - the top's clock slew at TT, 153.75 ps at the port registers that the balance stage moved to far leaves (limit 60 ps), and the slew of the `scan_mode` input net, 523 ps at SS (limit 320 ps), which the flow never buffered because the port is under case analysis (top_08);
+- the top's routing check: the ECO stage extracted parasitics on the routed database and wrote it again, which dropped the router's patches, so sign-off finds 22,137 M2 minimum-area markers and some 3,500 corner-spacing markers in the final database (top_08);
 - 6 router stubs on M2 that the DEF-to-GDS stream loses, so the top's LVS fails on `gds/wires` (top_08);
 - the 400 ps insertion budget at the top's port registers, 690.8 ps routed (design review R11);
 - the top's whole `signoff run`, whose `drc` was still running when this record was written (runs/top_08.rst has what it had reported);
