@@ -51,6 +51,7 @@ set stage 6_1_before_eco
 source $::env(FLOW_DIR)/top_timing.tcl
 
 set port_cells [port_registers]
+set repaired 0
 
 # Each round repairs on the extraction of the round before,
 # and ends routed and extracted.
@@ -68,6 +69,9 @@ for {set round 1} {$round <= $::env(TOP_ECO_ROUNDS)} {incr round} {
     if {![design_is_routed]} {
         error "eco: mvu_top has unrouted nets after round $round"
     }
+    # written before the extraction, which drops the router's patches
+    write_db $::env(TOP_DIR)/6_1_eco.odb
+    set repaired 1
     read_extraction $::env(TOP_DIR)/6_1_eco_$round.spef
     set stage 6_1_eco_$round
     source $::env(FLOW_DIR)/top_timing.tcl
@@ -76,4 +80,10 @@ set stage 6_1_eco
 source $::env(FLOW_DIR)/top_timing.tcl
 puts [format "eco: port register offset %.1f ps at the end" [port_clock_offset $port_cells]]
 
-write_db $::env(TOP_DIR)/6_1_eco.odb
+# The extraction drops the router's patches from the database in memory (in
+# top_08 a database written after it failed sign-off's routing check on 22,137
+# M2 minimum-area markers), so with no repair the routed database itself is
+# the stage's result.
+if {!$repaired} {
+    file copy -force $::env(TOP_DIR)/6_route.odb $::env(TOP_DIR)/6_1_eco.odb
+}

@@ -145,3 +145,10 @@ Own checks on the routed top
      - pass, 17 SRAMs at 3.02 to 3.04 mW (Liberty 2.42 to 2.44 mW from sign-off's power table, plus 0.6 mW)
    * - ``make check-scan-shift-top``
      - pass: the trace (140 chains, 42,373 of 42,373 scan flops, 881 clock gates) and the shift of all 140 chains (812 cycles at 10 ns, every clock gate held closed)
+
+After this run
+--------------
+
+The next commit changes ``flow/top_eco.tcl`` so that the stage copies ``6_route.odb`` as its result when it repairs nothing, and writes its database right after the route when it does.
+That change has not been run yet: the committed flow now rebuilds the top from ``6_1_eco`` on, with the router's patches kept, and this record's final database and sign-off results are those of commit ``21b8132``.
+The sign-off run above was still in ``drc`` when this record was written; its verdict, and the ``--record`` row, belong to the next record.
