@@ -89,9 +89,12 @@ A round of the ECO repairs them but routes the whole top again (about 1.5 h), wh
 Sign-off run
 ------------
 
-``signoff run signoff/mvu_top.toml -j 10 --record --out build/signoff_top`` was started on the final database and GDS at 06:28.
-When this record was written, 29 checks had reported, and ``drc`` was still running (196 of its 279 windows done at 07:11), as were the project checks after it.
-The run's verdict and its record in ``runs/signoff.csv`` are therefore not part of this record.
+``signoff run signoff/mvu_top.toml -j 10 --record --out build/signoff_top`` ran on the final database and GDS from 06:28 to 07:21 and ended::
+
+    SIGNOFF FAIL mvu_top (not signed off): 22 passed; failed: structure, routing, drc, lvs, slack, clocks,
+    electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+It wrote 15 figures for ``mvu_top`` to ``runs/signoff.csv``, among them setup slack +16.2 ps, hold slack -31.9 ps, 182.1 mW and 637,677 um of wire.
 
 .. list-table::
    :header-rows: 1
@@ -114,6 +117,10 @@ The run's verdict and its record in ``runs/signoff.csv`` are therefore not part 
      - pass, static drop within 1.5% on both supplies, from the bump points of ``scripts/power_sources.toml``
    * - routing
      - fail, 5 of 21 items: 22,137 ``Min_Area`` markers on M2 and some 3,500 ``Corner_Spacing`` markers on M2 to M6, among others. Sign-off notes that no wire has a patch. The router's patches were in ``6_route.odb``, but the ECO stage ran ``extract_parasitics`` on it and then wrote ``6_1_eco.odb``, which drops them. The final stage's own rule (write the database before extracting) came too late. The ECO stage has to pass the routed database through untouched when it repairs nothing, and to write it before extracting when it does
+   * - drc
+     - fail, 2 of 10 items: the same 6 missing stubs as lvs (``gds/wires``), and spacing rules that stock blocks do not break, 133 on M2 (corner to corner), 1,485 on M3 (corner to corner), 560 on M4 and 2 on M5, in the windows that the deck samples. They lie where the routing check finds the markers that the lost patches leave
+   * - levels, goals
+     - pass (the tile's own run is PASS on the same GDS and RTL)
    * - antenna, frozen, rebuilt
      - N/A (the kit has no antenna rules; nothing is frozen or rebuilt)
 
@@ -151,4 +158,4 @@ After this run
 
 The next commit changes ``flow/top_eco.tcl`` so that the stage copies ``6_route.odb`` as its result when it repairs nothing, and writes its database right after the route when it does.
 That change has not been run yet: the committed flow now rebuilds the top from ``6_1_eco`` on, with the router's patches kept, and this record's final database and sign-off results are those of commit ``21b8132``.
-The sign-off run above was still in ``drc`` when this record was written; its verdict, and the ``--record`` row, belong to the next record.
+The sign-off run above judged the database without the patches, so its routing and drc results say nothing yet about the route itself.

@@ -6,7 +6,7 @@ Each tile has four lanes, so the engine completes 64 fused BF16 multiply-adds in
 
 ![placed top](runs/top_place.png)
 
-The engine is **not signed off**. The tile is routed to GDS and its whole `signoff run` gives SIGNOFF PASS (run tile_08). The top is routed to GDS on the frozen RTL with no router violation (run top_08). On its extraction it meets setup at SS by 20.8 ps and misses hold at FF by 31.9 ps, on the weight SRAM read registers into tile 15. Its first whole `signoff run` was started on that GDS, and what it had reported when this record was written is in runs/top_08.rst. The known misses are listed below and in `signoff/pending`.
+The engine is **not signed off**. The tile is routed to GDS and its whole `signoff run` gives SIGNOFF PASS (run tile_08). The top is routed to GDS on the frozen RTL with no router violation (run top_08). On its extraction it meets setup at SS by 20.8 ps and misses hold at FF by 31.9 ps, on the weight SRAM read registers into tile 15. Its first whole `signoff run` ended SIGNOFF FAIL, with 22 checks passed (runs/top_08.rst). The ECO stage had dropped the router's patches from the final database, which fails routing and drc; that is fixed in the flow and not yet rerun. The known misses are listed below and in `signoff/pending`.
 
 ![routed top](runs/top_routed.png)
 
@@ -58,7 +58,7 @@ Open:
 - the top's routing check: the ECO stage extracted parasitics on the routed database and wrote it again, which dropped the router's patches, so sign-off finds 22,137 M2 minimum-area markers and some 3,500 corner-spacing markers in the final database (top_08);
 - 6 router stubs on M2 that the DEF-to-GDS stream loses, so the top's LVS fails on `gds/wires` (top_08);
 - the 400 ps insertion budget at the top's port registers, 690.8 ps routed (design review R11);
-- the top's whole `signoff run`, whose `drc` was still running when this record was written (runs/top_08.rst has what it had reported);
+- a whole top `signoff run` on a rebuild with the router's patches kept, whose first run (top_08) ended SIGNOFF FAIL on structure (since fixed), routing, drc, lvs, slack, clocks and electrical;
 - flat timing on the routed top, which fails on the same hold paths into tile 15 (-50.6 ps at FF in func, -42.9 ps in shift).
 
 Own checks that stand where the sign-off command does not judge, each a make target: `check-scan-shift-tile`, `check-scan-shift-top`, `check-four-state`, `check-vt-mix-tile`, `check-vt-mix-top`, `check-floorplan`, `check-top-floorplan`, `check-file-distance`, `flat-timing` (with the accumulate loop of every tile), `port-clock` and `check-sram-power`.
