@@ -26,3 +26,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# frozen outline: 59.616 x 84.240 um
+[[goal]]
+figure = "die_area_um2"
+max = 5022.1

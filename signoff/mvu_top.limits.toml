@@ -92,3 +92,8 @@ min = 63.9
 [[goal]]
 figure = "bench_block_cycles"
 max = 512
+
+# frozen outline: 576.288 x 231.660 um
+[[goal]]
+figure = "die_area_um2"
+max = 133503
