@@ -22,10 +22,21 @@ $(FLAT_STITCHED_TOP) $(FLAT_STITCHED_TILE) &: $(FLAT_TOP_SPEF) $(FLAT_TILE_SPEF)
 	mv $(FLAT_STITCHED_TILE).tmp $(FLAT_STITCHED_TILE)
 	mv $(FLAT_STITCHED_TOP).tmp $(FLAT_STITCHED_TOP)
 
+# The kit's sequential Liberty with the clock gates' open-gate arc made whole
+# (scripts/icg_liberty.py), without which sta leaves every flop behind a gate
+# untimed in shift.
+FLAT_LIB_DIR = $(FLAT_DIR)/liberty
+flat_seq = $(FLAT_LIB_DIR)/asap7sc7p5t_SEQ_$(1)VT_$(2)_nldm_220123.lib
+flat_libs = $(filter-out %_SEQ_$(1)VT_$(2)_nldm_220123.lib,$(call asap7_libs,$(1),$(2))) $(call flat_seq,$(1),$(2))
+$(FLAT_LIB_DIR)/asap7sc7p5t_SEQ_%_nldm_220123.lib: $(LIB_DIR)/asap7sc7p5t_SEQ_%_nldm_220123.lib scripts/icg_liberty.py
+	@mkdir -p $(@D)
+	python3 scripts/icg_liberty.py $< $@
+
 # $(1) corner, $(2) mode, $(3) checks (timing, loop)
 define flat_session
 	@mkdir -p $(FLAT_DIR)
 	(FLAT_DIR=$(FLAT_DIR) FLAT_CORNER=$(1) SIGNOFF_MODE=$(2) FLAT_CHECKS='$(3)' FLAT_TILES=$(FLAT_TILES) \
+	LIBS_$(1)_LVT='$(call flat_libs,L,$(1))' LIBS_$(1)_SLVT='$(call flat_libs,SL,$(1))' \
 	TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_STITCHED_TOP) TILE_NETLIST=$(FLAT_TILE_NETLIST) \
 	TILE_SPEF=$(FLAT_STITCHED_TILE) TOP_SDC=$(TOP_SDC) SRAM_LIB=$(SRAM_LIB) \
 	/usr/bin/time -f 'flat $(1) $(2) %e s %M kB' \
@@ -37,17 +48,17 @@ endef
 
 flat-timing: $(addprefix flat-timing-,$(FLAT_SESSIONS))
 
-flat-timing-SS-func: $(FLAT_STITCHED_TOP)
+flat-timing-SS-func: $(FLAT_STITCHED_TOP) $(call flat_seq,L,SS) $(call flat_seq,SL,SS)
 	$(call flat_session,SS,func,timing loop)
-flat-timing-SS-shift: $(FLAT_STITCHED_TOP)
+flat-timing-SS-shift: $(FLAT_STITCHED_TOP) $(call flat_seq,L,SS) $(call flat_seq,SL,SS)
 	$(call flat_session,SS,shift,timing)
-flat-timing-FF-func: $(FLAT_STITCHED_TOP)
+flat-timing-FF-func: $(FLAT_STITCHED_TOP) $(call flat_seq,L,FF) $(call flat_seq,SL,FF)
 	$(call flat_session,FF,func,timing)
-flat-timing-FF-shift: $(FLAT_STITCHED_TOP)
+flat-timing-FF-shift: $(FLAT_STITCHED_TOP) $(call flat_seq,L,FF) $(call flat_seq,SL,FF)
 	$(call flat_session,FF,shift,timing)
 
 # the accumulate loop of every tile as its own path group, at SS in func
-flat-loop: $(FLAT_STITCHED_TOP)
+flat-loop: $(FLAT_STITCHED_TOP) $(call flat_seq,L,SS) $(call flat_seq,SL,SS)
 	$(call flat_session,SS,func,loop)
 
 # clock arrival at the top's port registers, at SS

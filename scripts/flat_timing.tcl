@@ -246,6 +246,57 @@ if {"timing" in $checks} {
     close $handle
     dict set figures unconstrained_endpoints $count
 
+    # Clock gates that pass no rising edge of their clock. A gate held open by case
+    # analysis must pass both edges; one that passes only the falling edge leaves every
+    # flop behind it untimed (the kit's ICG model, see scripts/icg_liberty.py).
+    set blocked {}
+    foreach gate [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"] {
+        set gate_name [get_full_name $gate]
+        set rises 0
+        foreach edge [get_timing_edges -from [get_pins $gate_name/CLK] -to [get_pins $gate_name/GCLK]] {
+            if {[$edge is_disabled_constant] || [$edge is_disabled_cond_default] || [$edge is_disabled_constraint]} continue
+            foreach arc [$edge timing_arcs] {
+                if {[$arc from_edge_name] eq "rise" && [$arc to_edge_name] eq "rise"} {
+                    set rises 1
+                }
+            }
+        }
+        if {!$rises} {
+            lappend blocked $gate_name
+        }
+    }
+    dict set figures clock_gates_without_rise [llength $blocked]
+
+    # Registers without a timed check at any data pin. check_setup counts no endpoint
+    # that case analysis makes constant, nor a register that no clock edge reaches, so a
+    # register whose data is tied by the netlist, or that sits behind a blocked gate, is
+    # found here.
+    set data_pins [all_registers -edge_triggered -data_pins]
+    set timed [dict create]
+    foreach delay {min max} {
+        foreach path [find_timing_paths -to $data_pins -path_delay $delay -endpoint_path_count 1 \
+                          -group_path_count [llength $data_pins] -unique_paths_to_endpoint] {
+            dict set timed [get_full_name [[get_property $path endpoint] instance]] 1
+        }
+    }
+    set untimed {}
+    foreach register [all_registers -edge_triggered -cells] {
+        if {![dict exists $timed [get_full_name $register]]} {
+            lappend untimed [get_full_name $register]
+        }
+    }
+    dict set figures untimed_registers [llength $untimed]
+    set handle [open $out_dir/${name}_untimed.txt w]
+    puts $handle "[llength $blocked] clock gates without a rising edge"
+    foreach gate $blocked {
+        puts $handle "  $gate"
+    }
+    puts $handle "[llength $untimed] registers without a timed data pin"
+    foreach register $untimed {
+        puts $handle "  $register"
+    }
+    close $handle
+
     foreach side {setup hold} delay {max min} {
         report_checks -path_delay $delay -group_path_count 5 -format full_clock_expanded \
             -fields {slew cap fanout} -digits 1 > $out_dir/${name}_$side.txt
@@ -258,7 +309,7 @@ if {"timing" in $checks} {
         dict set figures ${side}_worst_path $worst
     }
     lappend required setup_wns_ps setup_tns_ps hold_wns_ps hold_tns_ps unconstrained_endpoints \
-        setup_worst_path hold_worst_path
+        clock_gates_without_rise untimed_registers setup_worst_path hold_worst_path
 }
 
 # accumulate loop slack per tile
@@ -305,11 +356,18 @@ foreach key $required {
         incr faults($check)
     }
 }
-# In shift, sta times no path into or out of the flops behind clock gates,
-# on the top alone as well, so the count there is reported and does not decide.
-if {"timing" in $checks && $mode eq "func"} {
+# An untimed flop is not a pass, in either mode.
+if {"timing" in $checks} {
     if {[dict get $figures unconstrained_endpoints]} {
         puts "FAIL [dict get $figures unconstrained_endpoints] unconstrained endpoints, in $out_dir/${name}_unconstrained.txt"
+        incr faults(timing)
+    }
+    if {[dict get $figures clock_gates_without_rise]} {
+        puts "FAIL [dict get $figures clock_gates_without_rise] clock gates pass no rising clock edge, in $out_dir/${name}_untimed.txt"
+        incr faults(timing)
+    }
+    if {[dict get $figures untimed_registers]} {
+        puts "FAIL [dict get $figures untimed_registers] registers without a timed data pin, in $out_dir/${name}_untimed.txt"
         incr faults(timing)
     }
 }
