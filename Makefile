@@ -222,3 +222,4 @@ FORCE:
 include flow/top.mk
 include flow/checks.mk
 include flow/signoff.mk
+include flow/handoff.mk

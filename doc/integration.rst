@@ -1,42 +1,155 @@
 Integrating Shoreline-MVU
 =========================
 
-Shoreline-MVU is handed over as one hard macro, ``mvu_top``, with its GDS, LEF, gate-level netlist, SPEF, SDC and Liberty timing models at SS and FF.
-The macro contains 16 copies of the hardened tile ``mvu_tile`` and 17 ``fakeram_256x64`` SRAMs. The chip sees only ``mvu_top``.
-Ports, formats and behaviour are in the interface document (Shoreline-MVU interface).
+Shoreline-MVU is handed over as one hard macro, ``mvu_top``, of 576.288 x 231.660 um.
+It contains 16 copies of the hardened tile ``mvu_tile`` in two mirrored rows of eight and 17 ``fakeram_256x64`` SRAMs in a spine between the rows.
+The chip sees only ``mvu_top``. Ports, formats and behaviour are in the interface document (Shoreline-MVU interface).
 
-Outline and pins
-----------------
+The macro is not signed off. The tile is (run tile_08), and the top's first whole sign-off run (top_08) ended SIGNOFF FAIL.
+Its open items are listed at the end of this document, and every figure here names the run that produced it.
 
-The macro is a rectangle of two rows of eight tiles with a spine of SRAMs between them.
-Its die size is set by the floorplan and is given, with the run that made it, in the README's table of targets.
+Hand-off views
+--------------
+
+``make handoff`` writes every view from the final databases of both levels and the committed scripts into one folder (``build/handoff``, or ``HANDOFF_DIR``).
+It stops if a final database is missing rather than start a build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - content
+   * - ``mvu_top.gds``
+     - copy of the top's final GDS, with the tile's layout and the SRAM's LEF abstract as cells
+   * - ``mvu_top.lef``
+     - abstract from ``write_abstract_lef``, with every signal and supply pin. M1 to M7 are blocked whole. M8 and M9 keep their real shapes, the M9 straps being the supply pins
+   * - ``mvu_top_ss.lib``, ``mvu_top_ff.lib``
+     - timing models from ``write_timing_model`` on the final database and its SPEF, one corner a session, in mode ``func``, with the SDC read without driving cells. The clock's insertion is in every arc and in ``min_clock_tree_path`` and ``max_clock_tree_path``
+   * - ``mvu_top.v``, ``mvu_top_pwr.v``
+     - gate-level netlist without supply pins (taps and fill removed), and with them (taps and fill kept, for LVS)
+   * - ``mvu_top.spef``
+     - the final extraction. The kit has a single set of extraction rules, so this one file serves both SS and FF
+   * - ``mvu_top_func.sdc``, ``mvu_top_shift.sdc``
+     - the constraints of each mode as the timer resolved them on the routed layout. They source nothing and name the register that each port budget counts from (``-reference_pin``). Times are in ps and capacitances in fF
+   * - ``mvu_top_pins.tsv``
+     - each pin with its direction, layers and edge
+   * - ``mvu_top_scan.rst``, ``mvu_top_scan_chains.tsv``, ``mvu_top_scan_order.tsv``
+     - the test protocol, the 140 chains and the order of every chain, traced on the final database
+   * - ``mvu_tile.*``
+     - the same set for the tile, as the top uses it
+   * - ``MANIFEST.tsv``
+     - each file with its generator, run, commit and SHA-256, under the SHA-256 of the database it came from
+   * - ``handoff_check.rpt``, ``*_port_timing_ss.tsv``, ``*_port_timing_ff.tsv``
+     - the read-back of every view, described below
+
+The reference registers of the SDC are picked with SS and FF loaded together, each as near the mean clock arrival as it can be at both corners.
+So the same file serves both corners.
+
+Read-back
+~~~~~~~~~
+
+``make handoff`` ends by reading every view again, each in a fresh OpenROAD session, and fails if one cannot be read without a warning.
+The netlist is linked and timed with the SPEF and each mode's SDC at each corner, and its worst setup and hold must equal the flow's own figures for the original constraints within 0.5 ps.
+The netlist with supply pins is linked against the LEFs.
+The LEF and Liberty are linked into a netlist that holds only the macro, and that netlist is timed against the ``func`` SDC, with each reference register's clock arrival taken from the routed session.
+The report then gives, for every port, the setup and hold slack through the Liberty less the slack on the routed netlist.
+The GDS is read by KLayout and held to the LEF's outline.
+The tile's LEF and Liberty must also be identical to the views that the top was built with.
+
+The tile's views were read back this way on the tile of run tile_08, rebuilt with the same final report.
+The SDC gave the flow's worst slacks to 0.1 ps in both modes at both corners, and the LEF and both Liberty files were identical to the views that the top was built with.
+The Liberty against the routed tile, model minus routed, in ps:
 
 .. list-table::
    :header-rows: 1
 
+   * - ports
+     - setup at SS
+     - hold at SS
+     - setup at FF
+     - hold at FF
+   * - inputs (136)
+     - +8.9 to +17.5
+     - +16.7 to +21.1
+     - +6.6 to +12.0
+     - +8.1 to +10.4
+   * - outputs (45)
+     - -36.5 to -34.4
+     - +8.1 to +25.8
+     - -19.2 to -18.0
+     - +5.7 to +15.1
+
+The model is optimistic on hold by up to 26 ps at SS, because ``write_timing_model`` takes every arc from the late analysis, with the late derate of 1.05, and gives each arc one table for setup and hold alike.
+An output whose fastest path is much shorter than its slowest therefore reads its hold through the model far better than it is.
+The top flow makes up for the first effect in its repair steps with an early derate of 0.905 on the tile's arcs.
+A chip that times ``mvu_top`` by its Liberty should check hold at the macro's ports on the netlist and SPEF, or keep a margin there.
+The model also cannot hold ``rst_n``'s bound of one core period, which ignores clock latency, so the chip must constrain ``rst_n`` itself as an asynchronous input, as the hand-off SDC does.
+The same comparison of the top is written into ``handoff_check.rpt`` when the hand-off runs on the routed top.
+
+Outline and pins
+----------------
+
+The west edge takes the weight and activation streams, the east edge the results and the north edge the ring.
+Each list below runs from south to north, and the spine axis is at y = 115.83 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 80
+
    * - edge
-     - ports
+     - layer
+     - pins
    * - west
-     - ``wgt_*``, ``act_*``, ``clk`` and ``rst_n`` (at the spine axis), ``scan_in``, ``scan_en``, ``scan_mode``
+     - M4
+     - chains of the south tiles and half the top's chains, ``wgt_data[127:0]``, ``act_data[63:0]``, ``act_bias``, ``act_last``, then ``clk`` and ``rst_n`` on the spine axis, then ``act_valid``, ``act_ready``, ``act_data[127:64]``, ``wgt_data[255:128]``, ``wgt_last``, ``wgt_valid``, ``wgt_ready``, ``scan_en``, ``scan_mode`` and the remaining chains' ``scan_in``
    * - east
-     - ``res_*``, ``scan_out``
+     - M4
+     - ``scan_out`` of the south tiles' chains, ``res_data[127:0]``, then ``res_valid``, ``res_ready`` and ``res_last`` on the spine axis, then ``res_data[255:128]`` and the remaining ``scan_out``
    * - north
-     - ``ring_*``
+     - M5
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in``, ``ring_shift``, ``ring_update`` and ``ring_out``, above the west end
    * - south
+     -
      - none
 
-Signal pins are on M4 to M7, and the macro routes signals on M1 to M7.
-M8 and M9 carry power only.
-The chip may route over the macro on M8 and above only where it leaves the macro's M8 and M9 mesh intact.
+That makes 535 pins on the west edge (533 inputs and the two ready outputs), 399 on the east edge and 6 on the north edge.
+``mvu_top_pins.tsv`` gives the position of each.
+Every port register is placed next to its pin.
+The top's floorplan check passed all 24 items on run top_08, pin sides, channels and the outline included.
 
-Supplies
---------
+Supplies and power grid
+-----------------------
 
-``VDD`` and ``VSS`` are the only supplies, at 0.7 V nominal (0.63 V at the SS corner).
-The macro's supply pins are its M9 straps.
-Its static IR drop was budgeted as 1.5% at the top level and 0.5% inside each tile, with the chip's bumps assumed on a 50 um grid for each rail, a row of them on the spine axis, and each bump feeding the M9 straps under its 16 um pad.
-A chip that feeds the macro less densely must add its own drop to these figures.
-Each SRAM was counted at 3 mW.
+``VDD`` and ``VSS`` are the only supplies, at 0.7 V nominal and 0.63 V at the SS corner.
+The macro's supply pins are its M9 straps, vertical, 1.6 um wide, with a VDD and VSS pair every 6.4 um.
+Under them lie horizontal M8 straps of the same width and pitch, then a mesh down to the rails (M7 at 5.4 um, M5 and M6 at 2.7 um over the spine, M1 and M2 rails).
+M8 and M9 carry supply only. The chip may route over the macro on M8 and M9 only where it leaves those straps intact, which the LEF shows.
+
+The drop was computed with the chip's bumps on a 50 um grid for each rail, with a row on the spine axis and a column at the middle of the die, the VSS grid 25 um east of the VDD grid, and each bump feeding every M9 strap of its net under its 16 um pad.
+That gives 55 VDD bumps with 150 feed points and 60 VSS bumps with 165 feed points on this die, and ``make top-power-sources`` writes them for sign-off.
+A chip that feeds the macro less densely must add its own drop to the figures below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - budget
+     - static drop
+     - power
+     - run
+   * - top
+     - 1.5%
+     - within 1.5% on both rails (sign-off ``ir`` passed)
+     - 182.1 mW, each SRAM counted at 3.02 to 3.04 mW
+     - top_08
+   * - tile
+     - 0.5%
+     - 0.249% on VDD, 0.285% on VSS
+     - 7.15 mW at TT on the workload
+     - tile_08
+
+The two shares add up to the specification's 2% a rail. The SRAM has a typical view only, so every SRAM figure is an estimate.
 
 Clocks
 ------
@@ -46,34 +159,150 @@ Clocks
 
    * - clock
      - period
-     - notes
+     - tree
    * - ``clk``
      - 1.176 ns (``func``), 10 ns (``shift``)
-     - one tree inside the macro
+     - one tree from the west pin on the spine axis to the top's registers, the 17 SRAMs and the 16 tile clock pins
    * - ``ring_clk``
      - 10 ns
-     - asynchronous to ``clk``
+     - a small tree of its own by the north edge, asynchronous to ``clk``
 
-The port budgets (590 ps outside the macro on ``act_*``, 530 ps on ``wgt_*``, 470 ps on ``res_*``, 4.5 ns on ``ring_*``) count from the mean clock arrival at the macro's port registers.
-The chip's clock tree must therefore reach the macro's ``clk`` pin earlier than its own registers by the macro's insertion delay, which the Liberty model carries as the latency of ``clk``.
+Port budgets
+~~~~~~~~~~~~
 
-Resets
-------
+The budgets outside the macro count from the mean clock arrival at its registers, not from the ``clk`` pin.
+The hand-off SDC names the register nearest that mean as the reference of each port delay.
+Inside the macro a port path has the period less the setup uncertainty of 35 ps and the outside budget:
 
-``rst_n`` and ``ring_rst_n`` are active low and may be asserted and released at any time, since the macro synchronizes both edges.
-``rst_n`` must stay low for at least three ``clk`` cycles and ``ring_rst_n`` for at least three ``ring_clk`` cycles.
-After a core reset both producers restart at a pass start, as the interface document describes.
+.. list-table::
+   :header-rows: 1
 
-Configuration ring
-------------------
+   * - interface
+     - outside (ps)
+     - inside, from the mean arrival (ps)
+   * - activations (``act_*``)
+     - 590
+     - 551
+   * - weights (``wgt_*``)
+     - 530
+     - 611
+   * - results (``res_*``)
+     - 470
+     - 671
+   * - scan ports (``func``)
+     - 470.4
+     - 670.6
+   * - ring ports, against ``ring_clk``
+     - 4,500
+     - 5,465
+   * - outside minimum, every port
+     - 0
+     -
 
-The ring is a 32-bit shift register per engine, chained from ``ring_out`` to the next engine's ``ring_in``.
-A chip with 32 engines reads or writes all of them with 1,024 shifts and one update.
+For example, a producer of ``act_data`` must deliver each bit within 590 ps of the macro's mean clock arrival, and must hold it until that arrival, since the outside minimum is 0.
+
+Insertion and spread
+~~~~~~~~~~~~~~~~~~~~
+
+Because the budgets count from the registers, the chip's tree must reach the macro's ``clk`` pin earlier than its own registers by the macro's insertion delay.
+The Liberty carries that insertion, so a chip timed with it sees the right requirement at each port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at SS (routed)
+     - value
+     - run
+   * - ``clk`` insertion at the port registers, mean and latest
+     - 690.8 ps, 727.4 ps (budget 400 ps)
+     - top_08
+   * - port registers' offset from the mean arrival (847 registers)
+     - -47.6 to +34.3 ps, limit 58.8 ps
+     - top_08
+   * - largest port register offset at FF
+     - 39.6 ps
+     - top_08
+   * - mean arrival and spread over all of the top's registers
+     - 693.1 ps, 190.1 ps
+     - top_08
+   * - arrival at the 16 tile clock pins
+     - 457.1 to 512.1 ps
+     - top_08
+   * - tile insertion, early and late (``min_clock_tree_path``, ``max_clock_tree_path`` of the SS view)
+     - 167.8 ps, 210.6 ps
+     - tile_08
+
+The insertion is well over its budget of 400 ps, because the ``clk`` pin is on the west edge and the tiles, whose own insertion is 210.6 ps, must be clocked early enough for their registers to meet the top's.
+A chip with a tree that cannot start the macro's clock about 0.7 ns ahead of its own registers must take the difference from the budgets.
+
+Ring clock and crossings
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring register and its ports run on ``ring_clk``, and the ring port budgets count from the mean arrival of ``ring_clk`` at its registers.
+Configuration and status cross between ``clk`` and ``ring_clk`` by request and acknowledge through two-stage synchronizers, with the data held from request to acknowledge.
+Each crossing is bounded to one core period (1,176 ps) with the clock latencies ignored, and has no hold check.
+The chip may therefore run ``ring_clk`` at any phase to ``clk``.
+Several engines are chained from ``ring_out`` to the next ``ring_in``, so a chip with 32 engines reads or writes all of them with 1,024 shifts and one update.
+
+Resets and ring sequencing
+--------------------------
+
+``rst_n`` and ``ring_rst_n`` are active low and may be asserted and released at any time, because the macro synchronizes both edges of each in its own domain.
+``rst_n`` must stay low for at least three ``clk`` cycles and ``ring_rst_n`` for at least three ``ring_clk`` edges.
+After a core reset both producers restart at a pass start, as the interface document describes (section Resets).
+
+The core fetches its configuration from the ring after every core reset, and ``wgt_ready`` and ``act_ready`` stay low until it has arrived.
+That takes at most 48 ``clk`` cycles after the release only when ``ring_clk`` runs at 100 MHz and the ring is out of reset.
+A chip should therefore start ``ring_clk`` and release ``ring_rst_n`` first, and release ``rst_n`` after that.
+The ring reset sets ``enable`` to 1, so an engine runs without any ring write. A write reaches the core within 12 ``ring_clk`` cycles and takes effect at the next pass boundary.
+A ring reset alone never disturbs the streams.
 
 Test
 ----
 
-Scan is full and multiplexed, with ``N`` = 140 chains of at most 500 flip-flops.
+Scan is full and multiplexed, in 140 chains of at most 500 flip-flops with 42,373 scan flip-flops in all (run top_08).
+Chains 0 to 127 each run through one tile chain, ``scan_in[i]`` reaching chain ``i mod 8`` of tile ``i / 8``, with a port register of the top at each end, so they hold 298 or 299 flip-flops.
+Chains 128 to 138 hold the top's own ``clk`` flip-flops, and chain 139 the ``ring_clk`` flip-flops.
 ``scan_in`` enters on the west edge and ``scan_out`` leaves on the east edge.
-In shift mode ``clk`` runs at 10 ns with ``scan_en`` and ``scan_mode`` high.
-The ``ring_clk`` flip-flops form one chain of their own.
+``mvu_top_scan.rst`` gives every chain's length and polarity, and ``mvu_top_scan_order.tsv`` its order, position 1 next to ``scan_in``.
+
+In test ``scan_mode`` is high, which bypasses both reset synchronizers, so ``rst_n`` and ``ring_rst_n`` are held high during shift.
+A shift holds ``scan_en`` high, which also opens every clock gate, and runs ``clk`` at 10 ns. ``ring_clk`` must get the same waveform for chain 139.
+``scan_en`` may change only while ``clk`` is stopped, and the next rising ``clk`` edge must come at least six ``clk`` periods after the change.
+A bit shifted into ``scan_in[i]`` leaves ``scan_out[i]`` after as many rising edges as the chain holds flip-flops, inverted when the chain inverts.
+On run top_08 every chain was traced on the routed netlist and all 140 shifted correctly together for 812 cycles at 10 ns, with every clock gate's functional enable held closed.
+Capture is neither simulated nor constrained with ``scan_mode`` high.
+In functional operation ``scan_en`` and ``scan_mode`` must be held low.
+
+Known limitations
+-----------------
+
+Each of these stands open in the sign-off's pending list, from run top_08 unless named:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - item
+     - state
+   * - hold at FF
+     - misses by 31.9 ps on the route's extraction (TNS -2,751 ps), from the weight SRAM read registers of tile 15 (``tiles[15].u_wgt_mem.rdata``) into its ``wt_data`` pins, and by 26.3 ps in mode ``shift``. The global route had left +8.3 ps. The ECO round that repairs them routes the whole top again
+   * - flat timing
+     - across the hierarchy, on the two levels' SPEFs joined at the tile pins, hold at FF misses by 50.6 ps in ``func`` on the same paths and by 42.9 ps in ``shift``. At SS setup passes by 20.8 ps and the accumulate loop by 169.2 ps in all 16 tiles
+   * - ``clk`` insertion
+     - 690.8 ps mean and 727.4 ps latest at the port registers against the 400 ps budget (design review R11)
+   * - clock slew
+     - 153.75 ps at TT against 60 ps on 72 of 4,437 clock pins, at port registers that the balance stage moved to leaves up to 60 um away
+   * - electrical
+     - 21 pins over the SDC's 320 ps slew at SS. The worst is the ``scan_mode`` input net at 523 ps, which the flow's port buffering skips because the port is under case analysis
+   * - routing and DRC
+     - 22,137 M2 minimum-area and about 3,500 corner-spacing markers, and spacing markers that stock blocks do not have, because the ECO stage dropped the router's patches. The flow now keeps them, and the top has not been rebuilt since
+   * - LVS
+     - 6 router stubs on M2, each 3 nm long, are in the database and missing from the GDS, so ``gds/wires`` fails
+
+The hand-off itself has these limits:
+
+- One SPEF serves both corners, because the kit has a single set of extraction rules.
+- The Liberty models are written in mode ``func`` only, and take their hold arcs from the late analysis (see Read-back).
+- The SRAM has a typical timing view only, so every figure on an SRAM path is an estimate.
+- The top's views have been generated and read back only on a clock tree database standing in for the routed top, so none of their figures is given here.
