@@ -61,6 +61,12 @@ TOP_GRT_PORT_SKEW ?= 30
 # repair rounds of the routed-database ECO (flow/top_eco.tcl); each routes the
 # whole top again, about 1.5 h on 12 threads, so the default reports only
 TOP_ECO_ROUNDS ?= 0
+# clock slew (ps) at SS that a port register's clock pin or a moved tree
+# buffer may reach: the limit is 60 ps at TT, and SS reads about 1.3 times TT
+# on the tile's clock pins (1.28 to 1.39 on those sampled after its tree)
+TOP_PORT_CLOCK_SLEW ?= 75
+# repeater between a moved tree buffer and the earlier net that it takes
+TOP_PORT_CLOCK_REPEATER ?= BUFx8_ASAP7_75t_L
 # registers that one leaf of the tree may take from another
 TOP_PORT_LEAF_ADD ?= 3
 # tile tree buffer, and the repeater spacing of its wires (um)
@@ -71,6 +77,8 @@ TOP_CTS_TRUNK_STEP ?= 60
 TOP_TILE_CLOCK_EARLY ?= 8
 # hold margin in ps, for the routed parasitics
 TOP_HOLD_MARGIN ?= 10
+# slew margin (percent) of the global route's repair, for the routed wires
+TOP_GRT_SLEW_MARGIN ?= 25
 # ceiling on repair buffers, in percent of the cells
 TOP_HOLD_BUFFER_PERCENT ?= 40
 # early derate on the tile views' arcs in the repair steps: 0.95 / 1.05
@@ -104,8 +112,8 @@ TOP_ENV = FLOW_DIR=$(CURDIR)/flow TOP_DIR=$(TOP_DIR) TOP_REPORTS=$(TOP_REPORTS) 
 	TOP_CTS_DELAY_BUFFER=$(TOP_CTS_DELAY_BUFFER) TOP_CTS_DELAY_STEP=$(TOP_CTS_DELAY_STEP) \
 	TOP_CTS_TILE_BUFFER=$(TOP_CTS_TILE_BUFFER) TOP_CTS_TRUNK_STEP=$(TOP_CTS_TRUNK_STEP) \
 	TOP_TILE_CLOCK_EARLY=$(TOP_TILE_CLOCK_EARLY) \
-	TOP_PORT_SKEW=$(TOP_PORT_SKEW) TOP_PORT_LEAF_ADD=$(TOP_PORT_LEAF_ADD) TOP_ECO_ROUNDS=$(TOP_ECO_ROUNDS) TOP_GRT_PORT_SKEW=$(TOP_GRT_PORT_SKEW) \
-	TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT) \
+	TOP_PORT_SKEW=$(TOP_PORT_SKEW) TOP_PORT_LEAF_ADD=$(TOP_PORT_LEAF_ADD) TOP_ECO_ROUNDS=$(TOP_ECO_ROUNDS) TOP_GRT_PORT_SKEW=$(TOP_GRT_PORT_SKEW) TOP_PORT_CLOCK_SLEW=$(TOP_PORT_CLOCK_SLEW) TOP_PORT_CLOCK_REPEATER=$(TOP_PORT_CLOCK_REPEATER) \
+	TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_GRT_SLEW_MARGIN=$(TOP_GRT_SLEW_MARGIN) TOP_HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT) \
 	TOP_TILE_EARLY_DERATE=$(TOP_TILE_EARLY_DERATE) \
 	TOP_ROUTING_ADJUSTMENT=$(TOP_ROUTING_ADJUSTMENT) \
 	TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) TOP_FILL='$(TOP_FILL)'
@@ -120,7 +128,7 @@ define top_stage
 endef
 
 .PHONY: synth-top top-floorplan top-pins top-pdn top-place top-congestion top-power-sources top-image \
-	top-cts top-grt top-route top-eco top-final top-gds top-routed-image top
+	top-cts top-grt top-route top-eco top-final top-gds top-routed-image top top-hold-groups
 
 top-floorplan: $(TOP_DIR)/2_1_floorplan.odb
 top-pins: $(TOP_DIR)/2_2_pins.odb
@@ -239,7 +247,7 @@ $(TOP_DIR)/stamps/5_1_balance: $(TOP_DIR)/4_cts.odb
 $(TOP_DIR)/stamps/5_1_balance: STAMP_INPUTS = $(TOP_DIR)/4_cts.odb flow/top_balance.tcl flow/top_tile_clock.tcl \
 	flow/top_port_clock.tcl $(TOP_TIMING_SCRIPTS)
 $(TOP_DIR)/stamps/5_1_balance: STAMP_SETTINGS = $(TOP_ROUTING_ADJUSTMENT) $(TOP_CTS_DELAY_BUFFER) $(TOP_CTS_DELAY_STEP) \
-	$(TOP_GRT_PORT_SKEW) $(TOP_PORT_LEAF_ADD)
+	$(TOP_GRT_PORT_SKEW) $(TOP_PORT_LEAF_ADD) $(TOP_PORT_CLOCK_SLEW) $(TOP_PORT_CLOCK_REPEATER)
 $(TOP_DIR)/5_1_balance.odb: $(TOP_DIR)/stamps/5_1_balance
 	$(call top_stage,balance,5_1_balance,TOP_TEST_FREE=1)
 	@grep 'tile clock lead' $(TOP_DIR)/logs/5_1_balance.log
@@ -247,7 +255,7 @@ $(TOP_DIR)/5_1_balance.odb: $(TOP_DIR)/stamps/5_1_balance
 # global route on M2 to M7, and repair on its parasitics
 $(TOP_DIR)/stamps/5_grt: $(TOP_DIR)/5_1_balance.odb
 $(TOP_DIR)/stamps/5_grt: STAMP_INPUTS = $(TOP_DIR)/5_1_balance.odb flow/top_grt.tcl $(TOP_TIMING_SCRIPTS)
-$(TOP_DIR)/stamps/5_grt: STAMP_SETTINGS = $(TOP_ROUTING_ADJUSTMENT) $(TOP_HOLD_MARGIN) $(TOP_TILE_EARLY_DERATE)
+$(TOP_DIR)/stamps/5_grt: STAMP_SETTINGS = $(TOP_ROUTING_ADJUSTMENT) $(TOP_HOLD_MARGIN) $(TOP_TILE_EARLY_DERATE) $(TOP_GRT_SLEW_MARGIN)
 $(TOP_DIR)/5_grt.odb: $(TOP_DIR)/stamps/5_grt
 	$(call top_stage,grt,5_grt,TOP_TEST_FREE=1)
 	$(call top_stage,report,5_report_func,SIGNOFF_MODE=func REPORT_STAGE=5_grt REPORT_PARASITICS=$(TOP_DIR)/5_grt.spef)
@@ -296,3 +304,10 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def flow/top_gds.py $(TILE_GDS)
 runs/top_routed.png: $(TOP_DIR)/final.odb flow/top_image.tcl
 	TOP_DIR=$(TOP_DIR) IMAGE_DB=$< IMAGE=$@ IMAGE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -no_init -threads $(THREADS) -exit flow/top_image.tcl
+
+# hold buffers by path group at a stage, with each group's skew at FF
+HOLD_GROUPS_STAGE ?= 4_cts
+top-hold-groups: $(TOP_DIR)/$(HOLD_GROUPS_STAGE).odb flow/top_hold_groups.tcl
+	$(call top_stage,hold_groups,$(HOLD_GROUPS_STAGE)_hold_groups,REPORT_STAGE=$(HOLD_GROUPS_STAGE) \
+		$(if $(HOLD_GROUPS_SPEF),REPORT_PARASITICS=$(HOLD_GROUPS_SPEF)))
+	@cat $(TOP_REPORTS)/$(HOLD_GROUPS_STAGE)_hold_groups.txt

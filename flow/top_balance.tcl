@@ -31,9 +31,14 @@ source $::env(FLOW_DIR)/top_port_registers.tcl
 set port_cells [port_registers]
 puts [format "port register offset %.1f ps before" [port_clock_offset $port_cells]]
 global_route -start_incremental
+port_clock_gate_delay $port_cells $::env(TOP_GRT_PORT_SKEW) $::env(TOP_CTS_DELAY_STEP) $::env(TOP_CTS_DELAY_BUFFER)
 port_clock_reparent $port_cells $::env(TOP_GRT_PORT_SKEW) 60 80
 port_clock_leaves $port_cells $::env(TOP_GRT_PORT_SKEW) $::env(TOP_PORT_LEAF_ADD) 60
 detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+global_route -start_incremental
+port_clock_slew_bound $port_cells $::env(TOP_PORT_CLOCK_SLEW)
 global_route -end_incremental
 estimate_parasitics -global_routing
 puts [format "port register offset %.1f ps after" [port_clock_offset $port_cells]]

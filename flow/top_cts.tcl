@@ -375,7 +375,9 @@ estimate_parasitics -placement
 # repair at both corners
 # Hold is repaired with a margin, because the routed parasitics and the tile's
 # own flops read a few ps worse than this estimate.
+unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -hold -hold_margin $::env(TOP_HOLD_MARGIN) -skip_last_gasp \
     -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)
 detailed_placement

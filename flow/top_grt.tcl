@@ -27,7 +27,12 @@ source $::env(FLOW_DIR)/top_timing.tcl
 # The second round repairs on the wires that the first round's legalization and
 # reroute left: in top_07 a single round ended at +1.2 ps setup and +10.0 ps
 # hold, and read -33.0 and -18.4 ps once rerouted.
-repair_design -slew_margin 10 -cap_margin 10
+# The slew margin is wide because global-route wires read the placement
+# buffers' nets low: in top_08 eight of them reached 322 to 389 ps routed,
+# against the SDC's 320 ps. The scan_mode case is lifted, as at placement.
+unset_case_analysis [get_ports scan_mode]
+repair_design -slew_margin $::env(TOP_GRT_SLEW_MARGIN) -cap_margin 10
+set_case_analysis 0 [get_ports scan_mode]
 foreach round {1 2} {
     repair_timing -setup -hold -hold_margin $::env(TOP_HOLD_MARGIN) -skip_last_gasp
     global_route -start_incremental

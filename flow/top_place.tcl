@@ -13,7 +13,12 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
 # port buffers
+# scan_mode is held by case analysis in both modes, so buffer_ports passes
+# over it (top_08: 523 ps of slew on its net at SS).
 buffer_ports
+set scan_mode [[[ord::get_db_block] findBTerm scan_mode] getNet]
+insert_buffer -net [$scan_mode getName] -buffer_cell $::env(TOP_PORT_BUFFER) \
+    -buffer_name scan_mode_buffer -net_name scan_mode_buffered
 
 # global placement
 # The port registers stay where the pin stage put them until legalization.
@@ -32,13 +37,19 @@ foreach inst $port_registers {
 source $::env(FLOW_DIR)/top_scan_stitch.tcl
 
 # repair and legalization
+# Case analysis makes the scan_mode net constant, and repair_design passes over
+# a constant net, so the case is lifted for repair_design alone.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_mode]
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -skip_last_gasp
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_mode]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

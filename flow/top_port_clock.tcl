@@ -6,6 +6,10 @@
 # an earlier net nearby (port_clock_reparent), or a register moves to a nearby
 # leaf (port_clock_leaves). The caller routes the nets whose connections changed.
 
+# every clock pin moved here, as {iterm old_net new_net}
+set ::port_clock_moves {}
+set ::port_clock_repeaters 0
+
 # The driver of a net, as an instance, or NULL at a port.
 proc port_clock_driver {net} {
     foreach iterm [$net getITerms] {
@@ -123,7 +127,9 @@ proc port_clock_leaves {port_cells limit_ps max_add reach_um} {
         foreach iterm [$inst getITerms] {
             if {[$iterm getNet] eq $net} {
                 $iterm disconnect
+                set before [port_clock_sink_slew $inst]
                 $iterm connect $target
+                lappend ::port_clock_moves [list $iterm $net $target $before]
             }
         }
         dict set changed [$net getName] $net
@@ -279,10 +285,27 @@ proc port_clock_reparent {port_cells limit_ps reach_um max_sinks} {
             continue
         }
         lassign $best score buffer input other predicted
+        # A repeater halfway to the earlier net's driver keeps the slew of
+        # the registers below: a bare wire of up to reach_um behind a tree
+        # buffer gave them 82 to 164 ps at SS.
+        lassign [$buffer getLocation] x y
+        lassign [[port_clock_driver $other] getLocation] other_x other_y
+        set name port_clock_repeater_[incr ::port_clock_repeaters]
+        set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TOP_PORT_CLOCK_REPEATER)] $name]
+        $repeater setLocation [expr {($x + $other_x) / 2}] [expr {($y + $other_y) / 2}]
+        $repeater setPlacementStatus PLACED
+        set repeated [odb::dbNet_create $block ${name}_net]
+        $repeated setSigType CLOCK
+        foreach iterm [$repeater getITerms] {
+            if {[$iterm isInputSignal]} { $iterm connect $other }
+            if {[$iterm isOutputSignal]} { $iterm connect $repeated }
+        }
+        set before [port_clock_sink_slew $buffer]
         foreach iterm [$buffer getITerms] {
             if {[$iterm getNet] eq $input && [$iterm isInputSignal]} {
                 $iterm disconnect
-                $iterm connect $other
+                $iterm connect $repeated
+                lappend ::port_clock_moves [list $iterm $input $repeated $before]
             }
         }
         dict set moved_buffers [$buffer getName] 1
@@ -290,6 +313,187 @@ proc port_clock_reparent {port_cells limit_ps reach_um max_sinks} {
         dict set changed [$other getName] $other
         puts [format "leaf %s: port registers %.1f ps late; %s now takes %s instead of %s (predicted %s ps)" \
             $key $worst [$buffer getName] [$other getName] [$input getName] [lmap p $predicted {format %.1f $p}]]
+    }
+    return [dict values $changed]
+}
+
+# The worst slew (ps) at the register clock pins that a move feeds: the
+# register's own, or every register below a moved tree buffer.
+proc port_clock_sink_slew {inst} {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+        return [get_property [get_pins "[$inst getName]/CLK"] slew_max]
+    }
+    set worst 0.0
+    set front [list $inst]
+    for {set depth 0} {$depth < 10 && [llength $front]} {incr depth} {
+        set next {}
+        foreach buffer $front {
+            foreach iterm [$buffer getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+                foreach load [[$iterm getNet] getITerms] {
+                    if {![$load isInputSignal]} continue
+                    set sink [$load getInst]
+                    if {[string match BUF* [[$sink getMaster] getName]]} {
+                        lappend next $sink
+                        continue
+                    }
+                    set pin [get_pins -quiet "[$sink getName]/[[$load getMTerm] getName]"]
+                    if {[llength $pin]} {
+                        set worst [expr {max($worst, [get_property $pin slew_max])}]
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    return $worst
+}
+
+# Moves whose registers end over limit_ps of slew on the current parasitics,
+# and more than 5 ps over their slew before the move, go back to their old net, because a register or buffer taken far from its leaf
+# drags a long wire behind a small leaf buffer (top_08: 153.75 ps at TT on
+# scan_out[64], against 60 ps). A port register still over the limit, which the
+# tree stage moved, goes to the leaf of its clock gate whose buffer is nearest.
+# Returns the nets whose connections changed.
+proc port_clock_slew_bound {port_cells limit_ps} {
+    set block [ord::get_db_block]
+    set changed {}
+    set kept {}
+    foreach move $::port_clock_moves {
+        lassign $move iterm old new before
+        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set slew [port_clock_sink_slew [$iterm getInst]]
+        if {$slew <= max($limit_ps, $before + 5.0)} {
+            lappend kept $move
+            continue
+        }
+        $iterm disconnect
+        $iterm connect $old
+        dict set changed [$old getName] $old
+        set repeater [port_clock_driver $new]
+        if {[string match port_clock_repeater_* [$new getName]] && $repeater ne "NULL"} {
+            foreach input [$repeater getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    dict set changed [[$input getNet] getName] [$input getNet]
+                }
+            }
+            odb::dbInst_destroy $repeater
+            odb::dbNet_destroy $new
+        } else {
+            dict set changed [$new getName] $new
+        }
+        puts [format "port clock: %s at %.1f ps of slew (%.1f ps before), back on %s" $name $slew $before [$old getName]]
+    }
+    puts "port clock: [llength $kept] of [llength $::port_clock_moves] moves kept under $limit_ps ps of slew"
+    set ::port_clock_moves $kept
+
+    lassign [port_clock_offsets] registers leaf_offsets
+    set leaves {}
+    dict for {name offsets} $leaf_offsets {
+        set net [$block findNet $name]
+        set driver [port_clock_driver $net]
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
+        dict set leaves $name [list [port_clock_root $net] $driver]
+    }
+    set nearer 0
+    dict for {cell direction} $port_cells {
+        if {![dict exists $registers $cell]} continue
+        lassign [dict get $registers $cell] offsets net inst
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL" || [dict exists $changed [$net getName]]} continue
+        set name "[$inst getName]/CLK"
+        set slew [get_property [get_pins $name] slew_max]
+        if {$slew <= $limit_ps || ![dict exists $leaves [$net getName]]} continue
+        set root [lindex [dict get $leaves [$net getName]] 0]
+        lassign [$inst getLocation] x y
+        set best ""
+        dict for {leaf_name leaf} $leaves {
+            lassign $leaf leaf_root driver
+            if {$leaf_root ne $root} continue
+            lassign [$driver getLocation] driver_x driver_y
+            set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance $leaf_name]
+            }
+        }
+        if {$best eq "" || [lindex $best 1] eq [$net getName]} {
+            puts [format "port clock: %s at %.1f ps of slew, already on its nearest leaf" $name $slew]
+            continue
+        }
+        set target [$block findNet [lindex $best 1]]
+        $iterm disconnect
+        $iterm connect $target
+        dict set changed [$net getName] $net
+        dict set changed [$target getName] $target
+        incr nearer
+        puts [format "port clock: %s at %.1f ps of slew, moved to the nearest leaf %s" $name $slew [$target getName]]
+    }
+    puts "port clock: $nearer port registers moved to their nearest leaf"
+    return [dict values $changed]
+}
+
+# Port registers under one clock gate that all lie early of the mean by more
+# than limit_ps (top_09: the 128 activation port registers at -60 ps on its
+# global route) are moved later together: delay buffers go between the gate's
+# clock input and its net, each about step_ps, as many as centre the group
+# without taking its latest register past the limit. Returns the nets whose
+# connections changed.
+proc port_clock_gate_delay {port_cells limit_ps step_ps master} {
+    set block [ord::get_db_block]
+    lassign [port_clock_offsets] registers leaf_offsets
+    set gates {}
+    dict for {cell direction} $port_cells {
+        if {![dict exists $registers $cell]} continue
+        lassign [dict get $registers $cell] offsets net inst
+        set root [port_clock_root $net]
+        if {$root in {clk ""}} continue
+        set early [tcl::mathfunc::min {*}$offsets]
+        set late [tcl::mathfunc::max {*}$offsets]
+        if {[dict exists $gates $root]} {
+            lassign [dict get $gates $root] lowest highest
+            set early [expr {min($early, $lowest)}]
+            set late [expr {max($late, $highest)}]
+        }
+        dict set gates $root [list $early $late]
+    }
+    set changed {}
+    dict for {root span} $gates {
+        lassign $span early late
+        if {$early >= -$limit_ps} continue
+        set count [expr {int(floor((-($early + $late) / 2.0) / $step_ps + 0.5))}]
+        set count [expr {min($count, int(floor(($limit_ps - $late) / $step_ps)))}]
+        if {$count <= 0} {
+            puts [format "port clock: gate %s spans %.1f to %.1f ps, no room to delay it" $root $early $late]
+            continue
+        }
+        set gate [$block findInst $root]
+        set input NULL
+        foreach iterm [$gate getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                set input $iterm
+            }
+        }
+        if {$input eq "NULL"} continue
+        set net [$input getNet]
+        dict set changed [$net getName] $net
+        lassign [$gate getLocation] x y
+        for {set index 0} {$index < $count} {incr index} {
+            set name port_clock_gate_delay_[incr ::port_clock_repeaters]
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set output [odb::dbNet_create $block ${name}_net]
+            $output setSigType CLOCK
+            foreach iterm [$buffer getITerms] {
+                if {[$iterm isInputSignal]} { $iterm connect $net }
+                if {[$iterm isOutputSignal]} { $iterm connect $output }
+            }
+            set net $output
+            dict set changed [$net getName] $net
+        }
+        $input disconnect
+        $input connect $net
+        puts [format "port clock: gate %s spans %.1f to %.1f ps, %d delay buffers ahead of it" $root $early $late $count]
     }
     return [dict values $changed]
 }
