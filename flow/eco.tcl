@@ -1,6 +1,7 @@
 # Timing ECO on a routed database
-# The caller reads the database, the Liberty, the SDC and the routed parasitics
-# (read_spef), then makes its edits between eco_begin and eco_end, and routes.
+# The caller reads the routed database as the router wrote it, never one that
+# has been extracted in the same session, then the Liberty, the SDC and the
+# route's parasitics (read_spef), and makes its edits between eco_begin and eco_end.
 
 # Every placed instance with its master and location, to find what a repair touched.
 proc eco_snapshot {} {
@@ -11,14 +12,19 @@ proc eco_snapshot {} {
     return $shot
 }
 
+# An instance that is new, moved or resized since the snapshot
+proc eco_changed {inst} {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    return [expr {![dict exists $::eco_before $name] || [dict get $::eco_before $name] ne $now}]
+}
+
 # The signal nets on an instance that is new, moved, or has a new master.
-proc eco_touched_nets {before} {
+proc eco_touched_nets {} {
     set nets [dict create]
     set changed 0
     foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-        if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+        if {![eco_changed $inst]} {
             continue
         }
         incr changed
@@ -34,36 +40,69 @@ proc eco_touched_nets {before} {
     return [dict values $nets]
 }
 
-# An ECO opens with a snapshot and the router's incremental mode, so that it
-# sees every connection that the edits change.
+# Extraction of a written database, in a session of its own
+# extract_parasitics rewrites every wire of the database in memory: it drops
+# the router's patches and chains the paths so that the router, reading them
+# back, finds breaks and shorts on nets it never touched. The ECO session
+# itself is never extracted, so that it can route again on its own wires.
+proc eco_extract {db spef log} {
+    set script [format {
+        if {[catch {
+            read_db %s
+            extract_parasitics -ext_model_file %s
+            write_spef %s
+        } message]} {
+            puts $message
+            exit 1
+        }
+    } $db $::env(RCX_RULES) $spef]
+    file delete $spef
+    exec openroad -no_init -no_splash -threads [ord::thread_count] << $script > $log 2>@1
+    if {![file exists $spef]} {
+        error "eco: no parasitics from $db, see $log"
+    }
+}
+
 proc eco_begin {} {
     set ::eco_before [eco_snapshot]
     global_route -start_incremental
 }
 
-# An ECO closes by legalizing and routing again. The router routes every net
-# that has guides, and a session's global route gives every net guides, so
-# wires kept on untouched nets stood in the way of their own new routes: on
-# the routed tile, 261 hold buffers gave over 220,000 violations in the first
-# pass, with the untouched nets' guides cleared too. So every signal wire goes,
-# the new guides stay, and the router routes the whole design again. Returns
-# the number of nets that the edits touched.
+# Only new and resized cells may move in legalization, so the wires of every
+# other cell stay valid. The touched nets lose their wires and get new guides.
+# Every other net keeps its wires and its guides: the router then works in its
+# incremental mode, routes only the nets without wires in its first passes, and
+# may rip up a kept net near a violation later, within that net's own guides.
 proc eco_end {extra_nets} {
-    detailed_placement
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![eco_changed $inst]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set failed [catch {detailed_placement} message]
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    if {$failed} {
+        puts "eco: legalization with the old cells locked failed ($message), legalizing all cells"
+        detailed_placement
+    }
+
     set touched [dict create]
-    foreach net [concat [eco_touched_nets $::eco_before] $extra_nets] {
+    foreach net [concat [eco_touched_nets] $extra_nets] {
         dict set touched [$net getName] $net
     }
-    global_route -end_incremental
     set stripped 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial]} continue
+    dict for {name net} $touched {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
             incr stripped
         }
     }
-    puts "eco: [dict size $touched] nets touched, every signal wire removed ($stripped)"
+    global_route -end_incremental
+    puts "eco: [dict size $touched] nets touched, $stripped wires removed"
     return [dict size $touched]
 }

@@ -58,9 +58,12 @@ TOP_PORT_SKEW ?= 20
 # port register offset from the mean that the balance stage corrects on its
 # global route, tighter than the 58.8 ps window for the detailed route's shift (ps)
 TOP_GRT_PORT_SKEW ?= 30
-# repair rounds of the routed-database ECO (flow/top_eco.tcl); each routes the
-# whole top again, about 1.5 h on 12 threads, so the default reports only
-TOP_ECO_ROUNDS ?= 0
+# repair rounds of the routed-database ECO (flow/top_eco.tcl), which routes
+# the touched nets again and keeps every other wire
+TOP_ECO_ROUNDS ?= 1
+# hold margin of the ECO's repair (ps): the tile views read hold into a tile
+# 7 to 9 ps better than flat timing of the routed tile does at FF
+TOP_ECO_HOLD_MARGIN ?= 20
 # clock slew (ps) at SS that a port register's clock pin or a moved tree
 # buffer may reach: the limit is 60 ps at TT, and SS reads about 1.3 times TT
 # on the tile's clock pins (1.28 to 1.39 on those sampled after its tree)
@@ -112,7 +115,7 @@ TOP_ENV = FLOW_DIR=$(CURDIR)/flow TOP_DIR=$(TOP_DIR) TOP_REPORTS=$(TOP_REPORTS) 
 	TOP_CTS_DELAY_BUFFER=$(TOP_CTS_DELAY_BUFFER) TOP_CTS_DELAY_STEP=$(TOP_CTS_DELAY_STEP) \
 	TOP_CTS_TILE_BUFFER=$(TOP_CTS_TILE_BUFFER) TOP_CTS_TRUNK_STEP=$(TOP_CTS_TRUNK_STEP) \
 	TOP_TILE_CLOCK_EARLY=$(TOP_TILE_CLOCK_EARLY) \
-	TOP_PORT_SKEW=$(TOP_PORT_SKEW) TOP_PORT_LEAF_ADD=$(TOP_PORT_LEAF_ADD) TOP_ECO_ROUNDS=$(TOP_ECO_ROUNDS) TOP_GRT_PORT_SKEW=$(TOP_GRT_PORT_SKEW) TOP_PORT_CLOCK_SLEW=$(TOP_PORT_CLOCK_SLEW) TOP_PORT_CLOCK_REPEATER=$(TOP_PORT_CLOCK_REPEATER) \
+	TOP_PORT_SKEW=$(TOP_PORT_SKEW) TOP_PORT_LEAF_ADD=$(TOP_PORT_LEAF_ADD) TOP_ECO_ROUNDS=$(TOP_ECO_ROUNDS) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_GRT_PORT_SKEW=$(TOP_GRT_PORT_SKEW) TOP_PORT_CLOCK_SLEW=$(TOP_PORT_CLOCK_SLEW) TOP_PORT_CLOCK_REPEATER=$(TOP_PORT_CLOCK_REPEATER) \
 	TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_GRT_SLEW_MARGIN=$(TOP_GRT_SLEW_MARGIN) TOP_HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT) \
 	TOP_TILE_EARLY_DERATE=$(TOP_TILE_EARLY_DERATE) \
 	TOP_ROUTING_ADJUSTMENT=$(TOP_ROUTING_ADJUSTMENT) \
@@ -276,7 +279,7 @@ $(TOP_DIR)/stamps/6_1_eco: $(TOP_DIR)/6_route.odb
 $(TOP_DIR)/stamps/6_1_eco: STAMP_INPUTS = $(TOP_DIR)/6_route.odb flow/top_eco.tcl flow/eco.tcl flow/top_port_clock.tcl \
 	$(TOP_TIMING_SCRIPTS)
 $(TOP_DIR)/stamps/6_1_eco: STAMP_SETTINGS = $(TOP_HOLD_MARGIN) $(TOP_TILE_EARLY_DERATE) $(TOP_ROUTE_ITERATIONS) \
-	$(TOP_ROUTING_ADJUSTMENT) $(TOP_ECO_ROUNDS)
+	$(TOP_ROUTING_ADJUSTMENT) $(TOP_ECO_ROUNDS) $(TOP_ECO_HOLD_MARGIN)
 $(TOP_DIR)/6_1_eco.odb: $(TOP_DIR)/stamps/6_1_eco
 	$(call top_stage,eco,6_1_eco,TOP_TEST_FREE=1 RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules)
 	@grep -H '_wns_\|port_register_offset' $(TOP_REPORTS)/6_1_*eco*.txt

@@ -1,10 +1,11 @@
 # mvu_top timing ECO on the routed database
 # Timing is read on the route's own extraction at SS and FF. Where setup at SS or
 # hold at either corner misses, the resizer repairs on those parasitics, the
-# design is routed again from the new guides (flow/eco.tcl says why), and the
-# result is extracted and reported, for up to TOP_ECO_ROUNDS rounds. Port
-# register clocks are moved at the balance stage, not here: the resizer refuses
-# a session whose clock nets were edited (EST-0104). Their offset is reported.
+# nets that the repair touched are routed again while every other net keeps its
+# wires, and the result is extracted and reported, for up to TOP_ECO_ROUNDS
+# rounds. Port register clocks are moved at the balance stage, not here: the
+# resizer refuses a session whose clock nets were edited (EST-0104). Their
+# offset is reported.
 # With nothing to repair, the routed database passes through unchanged.
 
 read_db $::env(TOP_DIR)/6_route.odb
@@ -24,29 +25,27 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 $::env(TOP_ROUTING_ADJUSTMENT)
 
-proc read_extraction {spef} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
+# Each extraction runs on a written database in a session of its own
+# (eco_extract), so that this session keeps the router's wires as they are.
+proc read_extraction {db spef} {
+    eco_extract $db $spef $::env(TOP_DIR)/logs/[file rootname [file tail $spef]]_extract.log
     foreach corner {SS FF} {
         read_spef -corner $corner $spef
     }
 }
 
+# A hold slack inside the repair's margin counts as a miss too.
 proc misses {} {
-    set worst {}
     foreach corner {SS FF} {
-        lappend worst [sta::worst_slack_scene [sta::find_scene $corner] min]
-    }
-    lappend worst [sta::worst_slack_scene [sta::find_scene SS] max]
-    foreach slack $worst {
-        if {$slack < 0} {
+        set slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]
+        if {$slack < $::env(TOP_ECO_HOLD_MARGIN)} {
             return 1
         }
     }
-    return 0
+    return [expr {[sta::worst_slack_scene [sta::find_scene SS] max] < 0}]
 }
 
-read_extraction $::env(TOP_DIR)/6_1_route.spef
+read_extraction $::env(TOP_DIR)/6_route.odb $::env(TOP_DIR)/6_1_route.spef
 set stage 6_1_before_eco
 source $::env(FLOW_DIR)/top_timing.tcl
 
@@ -62,17 +61,16 @@ for {set round 1} {$round <= $::env(TOP_ECO_ROUNDS)} {incr round} {
         break
     }
     eco_begin
-    repair_timing -setup -hold -hold_margin $::env(TOP_HOLD_MARGIN) -skip_last_gasp
+    repair_timing -setup -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -skip_last_gasp
     eco_end {}
     detailed_route -output_drc $::env(TOP_REPORTS)/6_1_eco_${round}_drc.rpt \
         -drc_report_iter_step 5 -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -verbose 1
     if {![design_is_routed]} {
         error "eco: mvu_top has unrouted nets after round $round"
     }
-    # written before the extraction, which drops the router's patches
     write_db $::env(TOP_DIR)/6_1_eco.odb
     set repaired 1
-    read_extraction $::env(TOP_DIR)/6_1_eco_$round.spef
+    read_extraction $::env(TOP_DIR)/6_1_eco.odb $::env(TOP_DIR)/6_1_eco_$round.spef
     set stage 6_1_eco_$round
     source $::env(FLOW_DIR)/top_timing.tcl
 }
@@ -80,10 +78,7 @@ set stage 6_1_eco
 source $::env(FLOW_DIR)/top_timing.tcl
 puts [format "eco: port register offset %.1f ps at the end" [port_clock_offset $port_cells]]
 
-# The extraction drops the router's patches from the database in memory (in
-# top_08 a database written after it failed sign-off's routing check on 22,137
-# M2 minimum-area markers), so with no repair the routed database itself is
-# the stage's result.
+# With no repair the routed database itself is the stage's result.
 if {!$repaired} {
     file copy -force $::env(TOP_DIR)/6_route.odb $::env(TOP_DIR)/6_1_eco.odb
 }

@@ -76,7 +76,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the model's self-c
 | `make tile-route` | tile clock tree, routing, cleanup, fill and GDS |
 | `make tile-views` | the tile's LEF and its Liberty at SS, FF and TT, each from a session of its own |
 | `make synth-top`, `make top-place`, `make top-cts`, `make top-grt` | top synthesis, placement, clock tree, tile clock balance and global route (`build/mvu_top/`) |
-| `make top-route`, `make top-eco`, `make top-final`, `make top-gds` | top detailed route, timing ECO on the route's extraction (reports only unless `TOP_ECO_ROUNDS` is set), fill, extraction and GDS |
+| `make top-route`, `make top-eco`, `make top-final`, `make top-gds` | top detailed route, timing ECO on the route's extraction (routes the touched nets again and keeps every other wire), fill, extraction and GDS |
 | `scripts/xcheck.sh` | four-state reset check of the top in Icarus |
 
 `build/` is a link to a folder under `/var/cache` on our machines and a plain folder elsewhere. Every result rebuilds from the committed files.
