@@ -42,7 +42,12 @@ proc misses {} {
             return 1
         }
     }
-    return [expr {[sta::worst_slack_scene [sta::find_scene SS] max] < 0}]
+    if {[sta::worst_slack_scene [sta::find_scene SS] max] < 0} {
+        return 1
+    }
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    return [regexp {VIOLATED} [sta::redirect_string_end]]
 }
 
 read_extraction $::env(TOP_DIR)/6_route.odb $::env(TOP_DIR)/6_1_route.spef
@@ -61,7 +66,17 @@ for {set round 1} {$round <= $::env(TOP_ECO_ROUNDS)} {incr round} {
         break
     }
     eco_begin
+    # Slew is repaired before and after the timing repair, because hold buffers
+    # load long nets again: the global route stage repairs it once, ahead of its
+    # hold buffers, and top_09 read 528 ps at SS there against 320 ps. scan_mode's
+    # case is lifted as in the earlier stages.
+    unset_case_analysis [get_ports scan_mode]
+    repair_design -slew_margin 10 -cap_margin 10
+    set_case_analysis 0 [get_ports scan_mode]
     repair_timing -setup -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -skip_last_gasp
+    unset_case_analysis [get_ports scan_mode]
+    repair_design -slew_margin 10 -cap_margin 10
+    set_case_analysis 0 [get_ports scan_mode]
     eco_end {}
     detailed_route -output_drc $::env(TOP_REPORTS)/6_1_eco_${round}_drc.rpt \
         -drc_report_iter_step 5 -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -verbose 1
