@@ -311,6 +311,6 @@ runs/top_routed.png: $(TOP_DIR)/final.odb flow/top_image.tcl
 # hold buffers by path group at a stage, with each group's skew at FF
 HOLD_GROUPS_STAGE ?= 4_cts
 top-hold-groups: $(TOP_DIR)/$(HOLD_GROUPS_STAGE).odb flow/top_hold_groups.tcl
-	$(call top_stage,hold_groups,$(HOLD_GROUPS_STAGE)_hold_groups,REPORT_STAGE=$(HOLD_GROUPS_STAGE) \
+	$(call top_stage,hold_groups,$(HOLD_GROUPS_STAGE)_hold_groups,TOP_TEST_FREE=1 REPORT_STAGE=$(HOLD_GROUPS_STAGE) \
 		$(if $(HOLD_GROUPS_SPEF),REPORT_PARASITICS=$(HOLD_GROUPS_SPEF)))
 	@cat $(TOP_REPORTS)/$(HOLD_GROUPS_STAGE)_hold_groups.txt

@@ -10,7 +10,11 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 if {[info exists ::env(REPORT_PARASITICS)]} {
     foreach corner {SS FF} {
-        read_spef -corner $corner $::env(REPORT_PARASITICS)
+        set path [file rootname $::env(REPORT_PARASITICS)]_$corner.spef
+        if {![file exists $path]} {
+            set path $::env(REPORT_PARASITICS)
+        }
+        read_spef -corner $corner $path
     }
 } else {
     estimate_parasitics -placement
@@ -42,89 +46,44 @@ proc group_of {start end} {
     return top_internal
 }
 
-# The loads past a chain of buffers, as iterms (or the net's ports).
-proc buffered_loads {inst} {
-    set loads {}
-    set front [list $inst]
-    for {set depth 0} {$depth < 30 && [llength $front]} {incr depth} {
-        set next {}
-        foreach buffer $front {
-            foreach iterm [$buffer getITerms] {
-                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-                set net [$iterm getNet]
-                foreach bterm [$net getBTerms] { lappend loads [string map {[ \\[ ] \\]} [$bterm getName]] }
-                foreach load [$net getITerms] {
-                    if {![$load isInputSignal]} continue
-                    set sink [$load getInst]
-                    if {[string match BUF* [[$sink getMaster] getName]] && [$sink getName] ne [$inst getName]} {
-                        lappend next $sink
-                    } else {
-                        lappend loads "[$sink getName]/[string map {[ \\[ ] \\]} [[$load getMTerm] getName]]"
-                    }
-                }
-            }
-        }
-        set front $next
-    }
-    return $loads
-}
-
-# hold buffers and the endpoints past them
-set buffer_loads [dict create]
-set endpoints [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match hold* [$inst getName]]} continue
-    set loads [buffered_loads $inst]
-    dict set buffer_loads [$inst getName] $loads
-    foreach load $loads {
-        dict set endpoints $load 1
-    }
-}
-
-# the worst hold path at FF to each endpoint
+# the worst hold path at FF through each hold buffer, and its group
 set scene [sta::find_scene FF]
 set table [dict create]
-set endpoint_group [dict create]
-foreach endpoint [dict keys $endpoints] {
-    set pins [get_pins -quiet $endpoint]
-    if {![llength $pins]} { set pins [get_ports -quiet $endpoint] }
-    if {![llength $pins]} continue
-    set paths [find_timing_paths -to $pins -path_delay min -corner FF -group_path_count 1]
-    if {![llength $paths]} continue
+set buffer_count [dict create]
+set buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match hold* [$inst getName]]} continue
+    incr buffers
+    set output [get_pins -quiet "[$inst getName]/Y"]
+    set paths {}
+    if {[llength $output]} {
+        set paths [find_timing_paths -through $output -path_delay min -corner FF -group_path_count 1]
+    }
+    if {![llength $paths]} {
+        dict incr buffer_count untimed
+        continue
+    }
     set path [lindex $paths 0]
     set start [get_full_name [get_property $path startpoint]]
+    set endpoint [get_full_name [get_property $path endpoint]]
     set group [group_of $start $endpoint]
-    if {[llength [get_ports -quiet [get_full_name [get_property $path startpoint]]]]} {
+    if {$start eq "scan_en"} {
+        set group scan_enable
+    } elseif {[llength [get_ports -quiet $start]]} {
         set group port_in
     }
-    dict set endpoint_group $endpoint $group
-    # sta's clock skew of the path, in seconds
-    set skew [expr {[$path clk_skew] * 1e12}]
-    set slack [sta::time_sta_ui [$path slack]]
-    dict lappend table $group [list $skew $slack]
-}
-
-# each buffer counts once, in the group of its first timed endpoint
-set buffer_count [dict create]
-set buffers [dict size $buffer_loads]
-dict for {name loads} $buffer_loads {
-    set group untimed
-    foreach load $loads {
-        if {[dict exists $endpoint_group $load]} {
-            set group [dict get $endpoint_group $load]
-            break
-        }
-    }
     dict incr buffer_count $group
+    # sta's clock skew of the path, in seconds
+    dict set table $group $endpoint [list [expr {[$path clk_skew] * 1e12}] [sta::time_sta_ui [$path slack]]]
 }
 
 set handle [open $::env(TOP_REPORTS)/${stage}_hold_groups.txt w]
 puts $handle "stage $stage"
 puts $handle "hold_buffers $buffers"
-puts $handle [format "%-14s %9s %9s %14s %14s %12s" group endpoints buffers skew_mean_ps skew_max_ps slack_min_ps]
-foreach group [concat [lmap {name start end} $groups {set name}] port_in top_internal] {
+puts $handle [format "%-14s %9s %9s %14s %14s %12s" group endpoints buffers skew_mean_ps skew_widest_ps slack_min_ps]
+foreach group [concat [lmap {name start end} $groups {set name}] scan_enable port_in top_internal] {
     if {![dict exists $table $group]} continue
-    set rows [dict get $table $group]
+    set rows [dict values [dict get $table $group]]
     set total [expr {[dict exists $buffer_count $group] ? [dict get $buffer_count $group] : 0}]
     set skew_sum 0.0
     set skew_max ""
@@ -132,7 +91,7 @@ foreach group [concat [lmap {name start end} $groups {set name}] port_in top_int
     foreach row $rows {
         lassign $row skew slack
         set skew_sum [expr {$skew_sum + $skew}]
-        if {$skew_max eq "" || $skew > $skew_max} { set skew_max $skew }
+        if {$skew_max eq "" || abs($skew) > abs($skew_max)} { set skew_max $skew }
         if {$slack_min eq "" || $slack < $slack_min} { set slack_min $slack }
     }
     puts $handle [format "%-14s %9d %9d %14.1f %14.1f %12.1f" $group [llength $rows] $total \

@@ -62,7 +62,7 @@ Open:
 - flat timing on the routed top, which fails on the same hold paths into tile 15 (-50.6 ps at FF in func, -42.9 ps in shift).
 
 Own checks that stand where the sign-off command does not judge, each a make target: `check-scan-shift-tile`, `check-scan-shift-top`, `check-four-state`, `check-vt-mix-tile`, `check-vt-mix-top`, `check-floorplan`, `check-top-floorplan`, `check-file-distance`, `flat-timing` (with the accumulate loop of every tile), `port-clock` and `check-sram-power`.
-Known limit of flat timing: OpenSTA passes no edge through a clock gate whose enable is held at 1, so in shift mode the gated flops are not timed there (sign-off times them). Nets that cross a tile port are timed on the two levels' SPEFs joined at the pin (`scripts/spef_stitch.py`).
+Flat timing times every flop in both modes. The kit's clock gates give their open-gate arc a falling edge only, so once case analysis holds a gate open in shift, OpenSTA passes no rising edge to the flops behind it; the check reads a copy of the kit's sequential Liberty in which that arc also rises (`scripts/icg_liberty.py`), and it fails on any gate without a rising edge and any register without a timed data pin. Nets that cross a tile port are timed on the two levels' SPEFs joined at the pin (`scripts/spef_stitch.py`).
 
 ## Building and testing
 
