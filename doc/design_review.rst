@@ -68,4 +68,49 @@ Rows R10 and R11 come from a second reading of the plan. Their cases were worked
      - ``act_ready`` must leave the macro within 1,176 - 35 - 590 = 551 ps of the clock edge at the ``clk`` pin; clock-to-output, the reset gate and the pin buffer take about 150 ps at SS, which leaves about 400 ps of clock insertion, while a tree balanced to the farthest tile's flops needs 420 to 480 ps
      - serious
      - port budgets count from the mean clock arrival at the port registers, and the integration notes give the macro's insertion delay so that the chip's tree starts the macro's clock early by that much; the port registers sit next to their pins on an early branch that is balanced on its own, and the specification gives an insertion budget at SS
-     - sign-off timing (port budgets from the mean arrival, skew at the port registers); insertion against its budget after the top's clock tree. The first tree (run top_04) gave 573.3 ps at the port registers, and the tree with tile branches off the register tree gave 742.8 ps at global route (run top_07), so the case still holds and stays open
+     - sign-off timing (port budgets from the mean arrival, skew at the port registers); insertion against its budget after the top's clock tree. The first tree (run top_04) gave 573.3 ps at the port registers, and the tree with tile branches off the register tree gave 742.8 ps at global route (run top_07), so the case still holds and stays open. Routed, the insertion at the port registers is 690.8 ps in top_08 and 673.0 ps before the ECO in top_09, against the 400 ps budget, so it stays open in ``signoff/pending``
+
+Findings from closure
+---------------------
+
+These cases were found while closing the top, each in a run's reports, and were put through the same table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - the tile's Liberty views have one table an arc, from the late analysis, with no derate and with the SDC's 10 fF output load counted twice; through them the top reads hold into a tile 7 to 9 ps better and the earliest tile output 16 to 25 ps earlier than flat timing of the routed tile at FF
+     - serious
+     - a view writer that measures every arc again, with an early and a late table, the check arcs derated and the delay arcs not; through it the tile agrees with flat timing within 0.03 ps. Until the top is rebuilt on it, the flow's repair scales the tile arcs' early delays by 0.905 and the ECO repairs hold to a margin of 20 ps
+     - the comparison of view against flat timing for every interface path at SS and FF (runs/checks.rst); not yet in a top run
+   * - C2
+     - in ``shift`` the kit's clock gate gives its open-gate arc a falling edge only, so with ``scan_en`` held at 1 sta passes no rising edge through any gate and leaves every flop behind it untimed (53,589 endpoints flat)
+     - serious
+     - the own checks read a copy of the kit's sequential Liberty whose open-gate arc also rises (``scripts/icg_liberty.py``), and flat timing fails on an unconstrained endpoint, a gate without a rising edge or an untimed register in either mode
+     - ``make flat-timing`` on top_09; on the tile the count of untimed flops in shift went from 2,190 to 0
+   * - C3
+     - ``extract_parasitics`` in the ECO's own session rewrites every wire and drops the router's patches, so the router, routing again, saw 638,518 violations in its first pass on the tile, and a database written after it failed sign-off's routing check with 22,137 minimum-area markers (top_08)
+     - serious
+     - the ECO extracts a written database in a child session and never in its own, locks every unchanged cell in legalization and strips only the touched nets' wires
+     - the tile test (271 hold buffers, 0 violations after 5 iterations) and top_09's ECO stage
+   * - C4
+     - ``scan_mode`` is under case analysis in both modes, so port buffering and every ``repair_design`` passed over its net, which reached 523 ps of slew at SS (top_08)
+     - minor
+     - the port gets a buffer after port buffering, and each ``repair_design`` lifts the case on it
+     - sign-off electrical on top_09
+   * - C5
+     - port clock moves took registers to leaves up to 60 um away, which gave their clock pins up to 153.75 ps of slew at TT against 60 ps (top_08)
+     - minor
+     - a move that leaves its registers over 75 ps at SS, and 5 ps over their slew before it, goes back; a moved tree buffer gets a repeater halfway
+     - sign-off clocks on top_09
+   * - C6
+     - a port input's minimum delay of 0 counts from the registers' mean arrival, so every input port register later than the mean needs its lateness plus the hold uncertainty in padding; with the port registers centred on the mean this took 5,221 of the top's 11,903 hold buffers, and scan chains stitched across leaves 110 ps apart took 3,217 more (top_09)
+     - serious
+     - input port registers aimed early and output port registers late inside the 58.8 ps window, and the chains ordered by clock leaf after the tree; not yet in a run
+     - ``make top-hold-groups`` on the next run

@@ -682,3 +682,67 @@ Bad inputs of the stitch, each run by hand on the same files:
      - exit status 1, ``FAIL bad_top_line.spef:302755: resistance line not understood``
    * - the top's SPEF naming ``tiles\[13\].u_tile:scan_out[9]``, which the tile does not have
      - exit status 1, ``FAIL ... names a port that ... final.spef does not list``
+
+Tile views against flat timing of the routed tile
+-------------------------------------------------
+
+A harness around one tile (every port wired to a harness port, clk 1,176 ps propagated, the top's derates, fixed input and output delays, ``set_load -pin_load 10`` on the outputs) was timed twice in sta at SS and FF: once with the routed tile's netlist and SPEF of run tile_09 flat, once with the tile's Liberty view of the same run.
+For all 136 inputs and 45 outputs (view minus flat, in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - views as written (tile_09)
+     - with the repair's 0.905 on early arcs
+     - view writer re-measuring every arc
+   * - input setup slack, SS
+     - +10.8 to +19.2 (optimistic)
+     - same
+     - within 0.01
+   * - input hold slack, FF
+     - +6.8 to +8.9 (optimistic)
+     - same
+     - 0.00
+   * - latest output arrival, SS
+     - +28.0 to +29.2 (pessimistic)
+     - same
+     - within 0.03
+   * - earliest output arrival, FF
+     - +16.0 to +24.5 (optimistic)
+     - +6.9 to +15.0
+     - within 0.02
+
+``write_timing_model`` sets the SDC's derates aside while it writes, takes every delay arc from the late analysis, and counts the SDC's output load into arcs that the top loads again.
+The view writer that re-measures every arc (an early and a late table for each clock-to-output arc, the check arcs derated) was run on tile_09 and read back in sta and OpenROAD; it stops on an arc type it does not know, and was seen to stop on one bad input.
+It is not yet in the flow, because the top of run top_09 was built on the views as written; the next top run takes it, and then drops the 0.905 factor.
+Not compared: shift mode, the TT view, and the top's real slew at the tile clock pins (with a ``BUFx4`` driving every input the new view stays within 2.5 ps of flat, the old one within 40 ps).
+
+Clock gates in shift
+--------------------
+
+The kit's clock gates (``ICGx*_ASAP7_75t_*``) have three CLK to GCLK groups: one without a condition, with both edges, and two with ``when`` conditions for the open and the shut gate, each with the falling edge only.
+In ``shift`` case analysis holds ``scan_en`` at 1, which makes the open-gate condition true, and sta 3.1.0 then drops the unconditional group, so no rising edge leaves GCLK.
+On tile_09 at SS in shift ``report_disabled_edges`` lists ``icg CLK GCLK constant SE=1`` on all 53 gates, and ``report_arrival`` at a gate's GCLK shows only the falling edge.
+
+``scripts/icg_liberty.py`` writes copies of the kit's sequential Liberty in which the open-gate group also rises, with the unconditional group's rise tables; the shut-gate group keeps its falling edge only.
+In ``func`` the tile's slacks are the same with either Liberty (SS 141.4 and 17.9 ps, FF 575.0 and 3.9 ps). The flat check reads the copies; the flow and sign-off read the kit's files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - shift, unconstrained endpoints
+     - kit Liberty
+     - copies
+   * - tile_09 alone, SS and FF
+     - 3,014
+     - 0
+   * - 16 routed tiles flat with the synthesized top, SS and FF
+     - 50,463
+     - 0
+   * - top with the tile's view, SS and FF
+     - 2,239
+     - 0
+
+With the kit Liberty the new checks in ``scripts/flat_timing.tcl`` fail (53 gates without a rising edge and 2,190 untimed registers on the tile), which is their bad input; with the copies they pass.
+Shift hold through the tile's chains is now timed on all 2,371 flops, worst +3.9 ps at FF on ``scan_in[7]`` into ``lanes[1].lane/l1_exp[3]/SI``.
