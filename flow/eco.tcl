@@ -106,3 +106,39 @@ proc eco_end {extra_nets} {
     puts "eco: [dict size $touched] nets touched, $stripped wires removed"
     return [dict size $touched]
 }
+
+# detailed_route, again after DRT-1231
+# The router can stop on a pin without an access point next to the new cells
+# (top_09: u_drain_bus.columns[1].up_drn_tile[3]/D, in the third pass). The nets
+# on that pin's instance lose their wires and the router starts again, up to
+# five times.
+proc eco_route {args} {
+    set block [ord::get_db_block]
+    for {set attempt 1} {$attempt <= 5} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route {*}$args} message]
+        set text [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        set pins [lmap {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {set pin}]
+        if {$message ne "DRT-1231" || ![llength $pins]} {
+            error $message
+        }
+        set stripped 0
+        foreach pin [lsort -unique $pins] {
+            set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+            if {$inst eq "NULL"} {
+                error "eco: DRT-1231 on $pin, whose instance is not in the database"
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+                odb::dbWire_destroy [$net getWire]
+                incr stripped
+            }
+        }
+        puts "eco: DRT-1231 on [join [lsort -unique $pins]], $stripped wires removed, routing again (attempt $attempt)"
+    }
+    error "eco: the detailed route still stops on DRT-1231 after five attempts"
+}

@@ -78,7 +78,7 @@ for {set round 1} {$round <= $::env(TOP_ECO_ROUNDS)} {incr round} {
     repair_design -slew_margin 10 -cap_margin 10
     set_case_analysis 0 [get_ports scan_mode]
     eco_end {}
-    detailed_route -output_drc $::env(TOP_REPORTS)/6_1_eco_${round}_drc.rpt \
+    eco_route -output_drc $::env(TOP_REPORTS)/6_1_eco_${round}_drc.rpt \
         -drc_report_iter_step 5 -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -verbose 1
     if {![design_is_routed]} {
         error "eco: mvu_top has unrouted nets after round $round"
