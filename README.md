@@ -78,6 +78,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs the model's self-c
 | `make synth-top`, `make top-place`, `make top-cts`, `make top-grt` | top synthesis, placement, clock tree, tile clock balance and global route (`build/mvu_top/`) |
 | `make top-route`, `make top-eco`, `make top-final`, `make top-gds` | top detailed route, timing ECO on the route's extraction (routes the touched nets again and keeps every other wire), fill, extraction and GDS |
 | `scripts/xcheck.sh` | four-state reset check of the top in Icarus |
+| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC by mode, scan description) with a manifest, read back once in a fresh session (`build/handoff/`) |
+| `make top-hold-groups` | the top's hold buffers by path group at a stage (`HOLD_GROUPS_STAGE`), with each group's skew at FF |
 
 `build/` is a link to a folder under `/var/cache` on our machines and a plain folder elsewhere. Every result rebuilds from the committed files.
 
