@@ -17,3 +17,4 @@ top_06,mvu_top,global route (tile clock branches; no repair),-350.0,-6244.6,-,-1
 top_07,mvu_top,"global route with repair; detailed route unfinished at the stop (7 violations at iteration 39)",-33.0,-167.5,-,-18.4,0,7 (route unfinished),3736.5,29401,top_07.rst
 top_08,mvu_top,"routed to GDS, 0 router violations; ECO reported only; sign-off run started",20.8,0.0,-,-31.9,0,0 (router),3797.0,30249,top_08.rst
 tile_09,mvu_tile,GDS rebuilt from a clean checkout (SIGNOFF PASS),141.4,0.0,169.2,3.9,0,0,3170.3,26131,tile_09.rst
+top_09,mvu_top,"routed to GDS, 0 router violations; ECO stopped; SIGNOFF OPEN after the routing and lvs rows closed",-97.4,-337.0,169.2,-59.7,0,0 (router),3832.7,30078,top_09.rst

@@ -6,7 +6,7 @@ Each tile has four lanes, so the engine completes 64 fused BF16 multiply-adds in
 
 ![placed top](runs/top_place.png)
 
-The engine is **not signed off**. The tile is routed to GDS and its whole `signoff run` gives SIGNOFF PASS (run tile_08). The top is routed to GDS on the frozen RTL with no router violation (run top_08). On its extraction it meets setup at SS by 20.8 ps and misses hold at FF by 31.9 ps, on the weight SRAM read registers into tile 15. Its first whole `signoff run` ended SIGNOFF FAIL, with 22 checks passed (runs/top_08.rst). The ECO stage had dropped the router's patches from the final database, which fails routing and drc; that is fixed in the flow and not yet rerun. The known misses are listed below and in `signoff/pending`.
+The engine is **not signed off**. The tile is routed to GDS and its whole `signoff run` gives SIGNOFF PASS (runs tile_08 and tile_09, the second a rebuild from an empty build folder with the same figures). The top is routed to GDS on the frozen RTL with no router violation (run top_09). Its whole `signoff run` passes 23 checks and the routing and LVS checks that failed in top_08; it misses setup at SS by 97.4 ps and hold at FF by 59.7 ps, because the ECO round that repairs them did not finish, and it is open on clock slew, electrical slew and one class of M4 spacing markers (runs/top_09.rst). The known misses are listed below and in `signoff/pending`.
 
 ![routed top](runs/top_routed.png)
 
@@ -19,7 +19,7 @@ The engine is **not signed off**. The tile is routed to GDS and its whole `signo
 | coverage | 90% of lines and branches | 100% lines, 99.0% branches (top); 100%, 100% (tile) | CI, tile_08 |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 20 of 20; the survivor is equivalent | `signoff run signoff/mvu_top.toml --only mutants` |
 | tile cells | about 25,000 at four lanes | 25,342 at synthesis, 26,131 routed | tile_08 |
-| top cells | about 14,000 | 13,429 of its own at synthesis, 30,249 routed | top_08 |
+| top cells | about 14,000 | 13,429 of its own at synthesis, 30,078 routed, of them 11,903 hold buffers | top_09 |
 | tile outline | cell area / 0.62 at 1:1.4 | 59.616 x 84.240 um | tile_05 |
 | top outline | two rows of eight, channels at most 10 um | 576.288 x 231.660 um, 4.32 um channels | `make check-top-floorplan` on top_08, 24 of 24 |
 | tile setup at SS, 5% OCV, 35 ps | slack at least 0 | +141.4 ps | tile_08 sign-off |
@@ -29,14 +29,14 @@ The engine is **not signed off**. The tile is routed to GDS and its whole `signo
 | tile DRC and LVS | no class beyond a stock block's | 0 beyond 11,760 stock markers, LVS clean | tile_08 |
 | tile static IR drop | at most 0.5% | 0.285% (7.15 mW) | tile_08 |
 | file entry to adder | at most 20 um | 13.7 um | `make check-file-distance` on tile_08 |
-| top setup at SS | slack at least 0 | +20.8 ps on the route's extraction | top_08 |
-| top hold at FF | slack at least 0 | -31.9 ps on the route's extraction (weight SRAM read registers into tile 15), +19.4 ps at SS | top_08 |
+| top setup at SS | slack at least 0 | -97.4 ps on the route's extraction, no ECO (stage_index_q into the SRAMs of column 13) | top_09 sign-off |
+| top hold at FF | slack at least 0 | -59.7 ps on the route's extraction, no ECO (into u_weight_ingress.stage_data_q) | top_09 sign-off |
 | accumulate loop at the top, each tile its own group | slack at least 0 in every tile | +169.2 ps in all 16 tiles, flat at SS | `make flat-timing` on top_08's global route |
-| port register offset from the mean | at most 5% of the period (58.8 ps) | 47.6 ps at SS, 39.6 ps at FF, routed | top_08 |
-| `clk` insertion at the port registers, SS | at most 400 ps | 690.8 ps routed | top_08 |
-| top detailed route | no violation | 0 after 29 iterations, 1 h 32 min on 12 threads | top_08 |
+| port register offset from the mean | at most 5% of the period (58.8 ps) | -50.2 to +43.6 ps at SS, routed | `make port-clock` on top_09 |
+| `clk` insertion at the port registers, SS | at most 400 ps | 673.0 ps mean, 717.4 ps latest, routed | `make port-clock` on top_09 |
+| top detailed route | no violation | 0 after 18 iterations, 58 min on 12 threads | top_09 |
 | scan chains | at most 500 flops, every chain shifts | tile 8 chains of 296 or 297; top 140 chains, tile chains 298 or 299 | `scripts/scan_shift.sh` |
-| SLVT share | at most 35% at each level | 0.28% tile, 0.08% top | `scripts/check_vt_mix.tcl`, top_08 |
+| SLVT share | at most 35% at each level | 0.28% tile, 0.23% top | `scripts/check_vt_mix.tcl`, top_09 |
 
 Figures from OpenROAD's own reports are estimates until the sign-off command reads the routed layout.
 The SRAM has only a typical timing view, so every SRAM figure is an estimate.
@@ -53,13 +53,13 @@ A later RTL change needs a reason from a report, a review or a failing test.
 Closed: the specification, interface, reference model and RTL of both levels, the testbench with its 12 runs, coverage and mutants, and the tile, which is signed off.
 
 Open:
-- the top's hold at FF on its extraction, -31.9 ps (TNS -2,751 ps), on the paths from `tiles[15].u_wgt_mem.rdata` into tile 15, and -26.3 ps in mode shift (top_08). The global route had left +8.3 ps, so routing cost about 40 ps of hold there. The fix is the ECO stage with one round (`TOP_ECO_ROUNDS=1`), which routes the whole top again (about 1.5 h), or a larger hold margin at global route;
-- the top's clock slew at TT, 153.75 ps at the port registers that the balance stage moved to far leaves (limit 60 ps), and the slew of the `scan_mode` input net, 523 ps at SS (limit 320 ps), which the flow never buffered because the port is under case analysis (top_08);
-- the top's routing check: the ECO stage extracted parasitics on the routed database and wrote it again, which dropped the router's patches, so sign-off finds 22,137 M2 minimum-area markers and some 3,500 corner-spacing markers in the final database (top_08);
-- 6 router stubs on M2 that the DEF-to-GDS stream loses, so the top's LVS fails on `gds/wires` (top_08);
-- the 400 ps insertion budget at the top's port registers, 690.8 ps routed (design review R11);
-- a whole top `signoff run` on a rebuild with the router's patches kept, whose first run (top_08) ended SIGNOFF FAIL on structure (since fixed), routing, drc, lvs, slack, clocks and electrical;
-- flat timing on the routed top, which fails on the same hold paths into tile 15 (-50.6 ps at FF in func, -42.9 ps in shift).
+- the top's setup at SS (-97.4 ps) and hold at FF (-59.7 ps) on its extraction (top_09). The ECO stage now keeps the untouched wires and routes again after DRT-1231, but its round with 6,211 hold buffers was still in its router's third pass after 40 minutes and was stopped for time;
+- the top's hold buffers, 11,903 of its 30,078 cells: 5,221 on port inputs, because the port registers are centred on the mean arrival from which the inputs' minimum delay counts, and 3,217 on scan paths stitched across leaves about 110 ps apart (`make top-hold-groups`, top_09);
+- electrical slew at 46 pins at SS, on long nets between placement buffers that the global route's second repair round left, and clock slew at TT, 158.84 ps at `wgt_last_port_q` (top_09);
+- 546 M4 spacing markers (M4.S.2) in the sampled drc windows (top_09);
+- the tile views: `write_timing_model` gives them one late table an arc and no derate, which reads hold into a tile 7 to 9 ps better than flat timing at FF; a view writer that measures every arc again agreed with flat timing within 0.03 ps on tile_09 and is not yet in the flow (runs/checks.rst);
+- the 400 ps insertion budget at the top's port registers, 673.0 ps routed (design review R11);
+- flat timing on the routed top, which fails on the same setup and hold paths, now with every flop timed in both modes.
 
 Own checks that stand where the sign-off command does not judge, each a make target: `check-scan-shift-tile`, `check-scan-shift-top`, `check-four-state`, `check-vt-mix-tile`, `check-vt-mix-top`, `check-floorplan`, `check-top-floorplan`, `check-file-distance`, `flat-timing` (with the accumulate loop of every tile), `port-clock` and `check-sram-power`.
 Flat timing times every flop in both modes. The kit's clock gates give their open-gate arc a falling edge only, so once case analysis holds a gate open in shift, OpenSTA passes no rising edge to the flops behind it; the check reads a copy of the kit's sequential Liberty in which that arc also rises (`scripts/icg_liberty.py`), and it fails on any gate without a rising edge and any register without a timed data pin. Nets that cross a tile port are timed on the two levels' SPEFs joined at the pin (`scripts/spef_stitch.py`).
