@@ -85,14 +85,14 @@ $(TILE)/2_floorplan.odb: $(TILE)/stamps/2_floorplan
 
 # 3. power grid
 $(TILE)/stamps/3_pdn: $(TILE)/2_floorplan.odb
-$(TILE)/stamps/3_pdn: STAMP_INPUTS = $(TILE)/2_floorplan.odb flow/tile_pdn.tcl $(OPENROAD_SCRIPTS)
+$(TILE)/stamps/3_pdn: STAMP_INPUTS = $(TILE)/2_floorplan.odb flow/tile_pdn.tcl flow/supply_pins.tcl $(OPENROAD_SCRIPTS)
 $(TILE)/3_pdn.odb: $(TILE)/stamps/3_pdn
 	IN_DB=$(TILE)/2_floorplan.odb OUT_DB=$@ $(call run_openroad,flow/tile_pdn.tcl,$(TILE)/logs/3_pdn.log)
 
 # 4. pins, global placement and scan chains
 $(TILE)/stamps/4_global_place: $(TILE)/3_pdn.odb
 $(TILE)/stamps/4_global_place: STAMP_INPUTS = $(TILE)/3_pdn.odb flow/tile_global_place.tcl flow/scan_stitch.tcl \
-	flow/constraints.tcl flow/tile_report.tcl $(TILE_SDC) $(OPENROAD_SCRIPTS)
+	flow/clock_port.tcl flow/constraints.tcl flow/tile_report.tcl $(TILE_SDC) $(OPENROAD_SCRIPTS)
 $(TILE)/stamps/4_global_place: STAMP_SETTINGS = $(PLACE_DENSITY) $(LOOP_REGION_DENSITY) $(LANES) \
 	$(ADD_REGISTERS) $(SCAN_CHAINS) $(SCAN_MAX_LENGTH)
 $(TILE)/4_global_place.odb: $(TILE)/stamps/4_global_place

@@ -2,26 +2,7 @@
 
 set block [ord::get_db_block]
 
-# Clock port of a register, traced back through buffers and clock gates.
-proc clock_port {inst} {
-    set net [[$inst findITerm CLK] getNet]
-    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            return [$bterm getName]
-        }
-        set driver NULL
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {$driver eq "NULL"} break
-        set next NULL
-        foreach iterm [$driver getITerms] {
-            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} { set next [$iterm getNet] }
-        }
-        set net $next
-    }
-    return ""
-}
+source $::env(FLOW_DIR)/clock_port.tcl
 
 # Register at a tile chain port of the top, found through the port buffers and
 # inverters, since synthesis renames an output register after its port.
@@ -212,7 +193,7 @@ if {$level eq "tile"} {
     set ring_flops {}
     foreach flop $flops {
         set inst [lindex $flop 2]
-        switch [clock_port $inst] {
+        switch [clock_port $inst 8] {
             clk { lappend core_flops $flop }
             ring_clk { lappend ring_flops $flop }
             default { error "scan: [$inst getName] is clocked by neither clk nor ring_clk" }

@@ -25,25 +25,9 @@ pdngen
 
 # pdngen also makes pins of the rail ends on M1 and M2 at the side edges. The top joins
 # the tile on M6 alone, so each supply pin is rebuilt from its M6 shapes.
-foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[$bterm getSigType] ni {POWER GROUND}} {
-        continue
-    }
-    set straps {}
-    foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-            if {[[$box getTechLayer] getName] eq "M6"} {
-                lappend straps [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            }
-        }
-        odb::dbBPin_destroy $bpin
-    }
-    set bpin [odb::dbBPin_create $bterm]
-    foreach strap $straps {
-        odb::dbBox_create $bpin {*}$strap
-    }
-    $bpin setPlacementStatus FIRM
-}
+source $::env(FLOW_DIR)/supply_pins.tcl
+rebuild_supply_pins M6
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 

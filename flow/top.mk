@@ -205,7 +205,7 @@ $(TOP_DIR)/2_2_pins.odb: $(TOP_DIR)/stamps/2_2_pins
 
 # power grid
 $(TOP_DIR)/stamps/2_3_pdn: $(TOP_DIR)/2_2_pins.odb
-$(TOP_DIR)/stamps/2_3_pdn: STAMP_INPUTS = $(TOP_DIR)/2_2_pins.odb flow/top_pdn.tcl $(TOP_SCRIPTS)
+$(TOP_DIR)/stamps/2_3_pdn: STAMP_INPUTS = $(TOP_DIR)/2_2_pins.odb flow/top_pdn.tcl flow/supply_pins.tcl $(TOP_SCRIPTS)
 $(TOP_DIR)/stamps/2_3_pdn: STAMP_SETTINGS = $(TOP_SRAM_HALO) $(TOP_TILE_PDN_HALO) $(TOP_M5_PITCH) $(TOP_M6_PITCH) $(TOP_M7_PITCH) \
 	$(TOP_M8_PITCH) $(TOP_M9_PITCH)
 $(TOP_DIR)/2_3_pdn.odb: $(TOP_DIR)/stamps/2_3_pdn
@@ -216,7 +216,7 @@ $(TOP_DIR)/2_3_pdn.odb: $(TOP_DIR)/stamps/2_3_pdn
 # paths.
 $(TOP_DIR)/stamps/3_place: $(TOP_DIR)/2_3_pdn.odb
 $(TOP_DIR)/stamps/3_place: STAMP_INPUTS = $(TOP_DIR)/2_3_pdn.odb $(TOP_SDC) flow/top_place.tcl \
-	flow/scan_stitch.tcl flow/top_report.tcl $(TOP_SCRIPTS)
+	flow/scan_stitch.tcl flow/clock_port.tcl flow/top_report.tcl $(TOP_SCRIPTS)
 $(TOP_DIR)/stamps/3_place: STAMP_SETTINGS = $(TOP_PLACE_DENSITY) $(SCAN_MAX_LENGTH) $(TOP_PORT_BUFFER)
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/stamps/3_place
 	$(call top_stage,top_place,3_place,TOP_TEST_FREE=1)

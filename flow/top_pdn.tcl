@@ -51,27 +51,7 @@ pdngen
 # pdngen also makes pins of the rail and strap ends at the die edge on M1, M2,
 # M6 and M8. The chip reaches the macro on M9 alone, so each supply pin is
 # rebuilt from its M9 shapes.
-foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[$bterm getSigType] ni {POWER GROUND}} {
-        continue
-    }
-    set straps {}
-    foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-            if {[[$box getTechLayer] getName] eq "M9"} {
-                lappend straps [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            }
-        }
-        odb::dbBPin_destroy $bpin
-    }
-    if {![llength $straps]} {
-        error "pdn: [$bterm getName] has no M9 pin shape"
-    }
-    set bpin [odb::dbBPin_create $bterm]
-    foreach strap $straps {
-        odb::dbBox_create $bpin {*}$strap
-    }
-    $bpin setPlacementStatus FIRM
-}
+source $::env(FLOW_DIR)/supply_pins.tcl
+rebuild_supply_pins M9
 
 write_db $::env(TOP_DIR)/2_3_pdn.odb

@@ -65,26 +65,7 @@ proc scan_loads {net inversions} {
     return $loads
 }
 
-# Clock port of a flop, back through the tree's buffers, inverters and gates.
-proc clock_port {inst} {
-    set net [[$inst findITerm CLK] getNet]
-    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            return [$bterm getName]
-        }
-        set driver NULL
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {$driver eq "NULL"} break
-        set next NULL
-        foreach iterm [$driver getITerms] {
-            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} { set next [$iterm getNet] }
-        }
-        set net $next
-    }
-    return ""
-}
+source $::env(FLOW_DIR)/clock_port.tcl
 
 set ports [lsort -dictionary [lmap bterm [$block getBTerms] {
     if {![string match {scan_in\[*\]} [$bterm getName]]} continue
@@ -124,7 +105,7 @@ foreach port $ports {
                 lappend members [list [string map {\\ {}} [$inst getName]]/$name $cell [expr {($inversions + ($inverted eq "yes")) % 2}]]
             }
             set inversions [expr {$inversions + [dict get $block_inversions $master,$inner]}]
-            if {$clock eq ""} { set clock [clock_port $inst] }
+            if {$clock eq ""} { set clock [clock_port $inst 64] }
             set net [[$inst findITerm [string map {scan_in scan_out} $pin]] getNet]
             continue
         }
@@ -135,7 +116,7 @@ foreach port $ports {
         }
         dict set on_chain $name $port
         lappend members [list [string map {\\ {}} $name] [[$target getMaster] getName] [expr {$inversions % 2}]]
-        if {$clock eq ""} { set clock [clock_port $target] }
+        if {$clock eq ""} { set clock [clock_port $target 64] }
         set output [$target findITerm QN]
         if {$output ne "NULL"} {
             incr inversions
