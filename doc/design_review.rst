@@ -127,10 +127,10 @@ These cases were found while closing the top, each in a run's reports, and were 
    * - C9
      - every M4.S.2 marker lies between a signal pin and a supply bar of the kit's ``fakeram_256x64`` abstract, 24 nm apart on one M4 track (35 such gaps in each SRAM), with no shape of ours involved; the GDS carries the SRAM as its LEF because the kit has no layout for it
      - minor
-     - none in the design; the abstract is the kit's as installed, so the row stays in ``signoff/pending`` with this cause
-     - the marker classification of top_09 (all 546 matched to an SRAM's own pin and bar)
+     - none in the design or the stream: the sign-off run draws a macro that has no GDS from its LEF into each deck window, so the markers stay even with the SRAM streamed as an empty cell; the row stays in ``signoff/pending`` as a tool row, and ``make check-sram-markers`` stands in by matching every marker to a gap inside one SRAM's abstract
+     - the marker classification of top_09 (all 546 matched to an SRAM's own pin and bar); top_12's stream test on top_11's routed database (644 markers with an empty SRAM cell, every one matched by the check, run stopped after 260 windows)
    * - C10
      - the SRAM read registers hang behind their read gates, and the tree builder balances a gated subtree coarsely: tile 13's 64 ``rdata`` registers arrive 107 ps before the registers' mean at the tree and 137 ps before it on the global route, the widest part of the 227.5 ps spread, and the route's worst hold misses run from such registers into their tile (-55.3 ps at FF, top_11)
      - serious
      - the balance stage gives a read gate whose registers all arrive more than 30 ps early delay buffers ahead of it, as it does the port registers' gates (top_11's global route had 624 hold buffers in ``sram_to_tile``)
-     - top_11d's global route: five gates took 20 delay buffers, the spread fell from 213.5 to 136.3 ps at SS, and the hold buffers from 5,820 (top_11) to 4,799, 239 of them in ``sram_to_tile``; not yet routed in detail or signed off
+     - top_11d's global route: five gates took 20 delay buffers, the spread fell from 213.5 to 136.3 ps at SS, and the hold buffers from 5,820 (top_11) to 4,799, 239 of them in ``sram_to_tile``; routed in top_12, whose extraction still read -49.8 ps of hold at FF from the read registers of tiles 6 and 7 into their tiles, so the fix is not yet enough for every column

@@ -8,7 +8,7 @@ DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
 
 .PHONY: signoff signoff-build-tile signoff-build-top signoff-tile signoff-top check-scan-shift-tile \
 	check-scan-shift-top check-four-state check-vt-mix-tile check-vt-mix-top check-file-distance check-sram-power \
-	check-top-floorplan
+	check-top-floorplan check-sram-markers
 
 # builds
 signoff-build-tile: tile-views tile-route
@@ -77,6 +77,12 @@ check-sram-power:
 	POWER_REPORT=$(BUILD)/signoff_top/power/instances.tsv POWER_LIMITS=signoff/mvu_top.limits.toml \
 	tclsh scripts/sram_power.tcl
 
+# The top's drc markers, each matched to a gap between the SRAM abstract's own
+# M4 shapes, which the sign-off run draws into its deck windows
+check-sram-markers:
+	python3 scripts/check_sram_markers.py $(BUILD)/signoff_top/report.json $(BUILD)/signoff_top/drc/violations.txt \
+		$(TOP_DIR)/final.def $(SRAM_LEF) fakeram_256x64
+
 # One step of make signoff: $(1) name, $(2) make targets, $(3) steps that must have passed.
 # A step is not run when a step it needs failed, so that no check judges an older database
 # and a failed build is not started again. A failed sign-off step shows its verdict (OPEN,
@@ -129,6 +135,7 @@ signoff:
 	$(call run_signoff_step,flat-timing,flat-timing,build-top)
 	$(call run_signoff_step,port-clock,port-clock,build-top)
 	$(call run_signoff_step,sram-power,check-sram-power,build-top)
+	$(call run_signoff_step,sram-markers,check-sram-markers,build-top)
 	@echo "make signoff: results in $(SIGNOFF_RESULTS)"
 	@awk '{ name = $$1; $$1 = ""; printf "  %-18s%s\n", name, $$0 }' $(SIGNOFF_SUMMARY)
 	@grep -h '^SIGNOFF ' $(SIGNOFF_RESULTS)/signoff-*.log 2> /dev/null || true

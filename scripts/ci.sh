@@ -57,6 +57,7 @@ finish() {
 step model python3 model/check_model.py
 step cases bash -c 'python3 model/gen_cases.py && git diff --exit-code --stat -- tests/cases'
 step spef_stitch python3 tests/spef_stitch_test.py
+step sram_markers python3 tests/sram_markers_test.py
 
 # function groups and coverage, in the background while the tile is placed
 # Coverage is a run of its own beside the function groups, so it needs its own folder:

@@ -8,6 +8,7 @@ Each tile has four lanes, so the engine completes 64 fused BF16 multiply-adds in
 
 The engine is **not signed off**. The tile is routed to GDS and its whole `signoff run` gives SIGNOFF PASS (tile_09, and again beside top_10 with its measured views). The top is routed to GDS with no router violation (run top_10), and its whole `signoff run` gives SIGNOFF OPEN: 26 checks pass, slack in both modes at every corner, routing, LVS, power and IR among them, and everything that fails is on the pending list. It stays open on one pin's slew (5.9 ps over the limit), on clock slew at TT at 47 register clock pins, most of them on the `ring_clk` leaves, and on the M4 spacing markers inside the kit's SRAM abstract (runs/top_10.rst). Flat timing across the hierarchy passes in both modes at SS and FF with every endpoint timed.
 A rebuild on a new machine (top_11) reproduced the tile's sign-off and routed the top with no router violation; its ECO round was stopped unfinished after about 100 minutes of routing, so it has no sign-off run, and every top figure below is top_10's unless it names another run.
+The committed flow then ran again from the tree stage on (top_12): the route ended with 0 violations, but its ECO round of 323 hold buffers stalled at 484 router violations and the reroute after it had not finished at this commit, so top_12 has no sign-off run either (runs/top_12.rst).
 
 ![routed top](runs/top_routed.png)
 
@@ -56,13 +57,13 @@ Closed: the specification, interface, reference model and RTL of both levels, th
 
 Open:
 - clock slew at TT at 47 register clock pins, 107.06 ps at worst against 60 ps, 40 of them on four `ring_clk` leaves that the global router laid largely on M2 and M3 (top_10). The router gives every leaf clock net the signal layers, so the tree stage now keeps leaves within 20 um and moves a leaf buffer that lies far from its registers to them; on the global route that left no clock pin over 75 ps at SS (top_11c), but that flow has not yet been routed in detail or signed off (design review C8);
-- the SRAM read registers behind their read gates arrived up to 137 ps before the registers' mean, which set the clock spread (227.5 ps at top_11's global route) and the worst hold misses into the tiles; the balance stage now delays those gates, which took the spread to 136.3 ps on the global route (top_11d), but that flow has not yet been routed in detail (design review C10);
+- the SRAM read registers behind their read gates arrived up to 137 ps before the registers' mean, which set the clock spread (227.5 ps at top_11's global route) and the worst hold misses into the tiles; the balance stage now delays those gates, which took the spread to 136.3 ps on the global route (top_11d); routed in top_12, the worst hold misses still ran from the read registers of tiles 6 and 7 into their tiles (-49.8 ps at FF on the route's extraction), so the fix does not yet hold through the route for every column (design review C10);
 - slew at one placement buffer's output, 325.9 ps against 320 ps at SS, after the reroute that followed the ECO (top_10); the ECO now repairs slew to a 20% margin, not yet through a sign-off run;
-- the ECO's time: top_11's round of 706 hold buffers took about 27 minutes a router pass on 12 threads and did not finish (runs/top_11.rst);
-- the M4.S.2 spacing markers, each between a signal pin and a supply bar of the kit's `fakeram_256x64` abstract, 24 nm apart on one track; no shape of ours is involved, and the abstract is the kit's as installed (design review C9);
+- the ECO's time and convergence: top_11's round of 706 hold buffers took about 27 minutes a router pass on 12 threads and did not finish, and top_12's round of 323 hold buffers took about two hours, stopped once on DRT-1231 and held at 484 violations, because the router's first two passes route the whole die again (runs/top_11.rst, runs/top_12.rst);
+- drc, a tool row: the sign-off run draws the kit's `fakeram_256x64`, which has no GDS, from its LEF into every deck window, and the abstract's own signal pins stand 24 nm from its supply bars, so the deck gives M4.S.2 markers that no stream of ours can remove (an empty SRAM cell still gave 644, top_12); `make check-sram-markers` stands in and passes only when every marker is a gap inside one SRAM's abstract (design review C9);
 - the 400 ps insertion budget at the top's port registers: 657.6 ps routed with the west pin, and 532.0 ps at global route in a second attempt with the pin at the middle of the north edge (design review R11);
 
-Own checks that stand where the sign-off command does not judge, each a make target: `check-scan-shift-tile`, `check-scan-shift-top`, `check-four-state`, `check-vt-mix-tile`, `check-vt-mix-top`, `check-floorplan`, `check-top-floorplan`, `check-file-distance`, `flat-timing` (with the accumulate loop of every tile), `port-clock` and `check-sram-power`.
+Own checks that stand where the sign-off command does not judge, each a make target: `check-scan-shift-tile`, `check-scan-shift-top`, `check-four-state`, `check-vt-mix-tile`, `check-vt-mix-top`, `check-floorplan`, `check-top-floorplan`, `check-file-distance`, `flat-timing` (with the accumulate loop of every tile), `port-clock` `check-sram-power` and `check-sram-markers`.
 Flat timing times every flop in both modes. The kit's clock gates give their open-gate arc a falling edge only, so once case analysis holds a gate open in shift, OpenSTA passes no rising edge to the flops behind it; the check reads a copy of the kit's sequential Liberty in which that arc also rises (`scripts/icg_liberty.py`), and it fails on any gate without a rising edge and any register without a timed data pin. Nets that cross a tile port are timed on the two levels' SPEFs joined at the pin (`scripts/spef_stitch.py`).
 
 ## Known risks
