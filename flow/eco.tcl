@@ -63,6 +63,44 @@ proc eco_extract {db spef log} {
     }
 }
 
+# The resizer's repairs on a routed design
+# repair_timing and repair_design take a routed design's parasitics to be the
+# detailed route's, and give each net that they change no parasitics at all
+# (EST-0027: wire load models, which this kit does not have). top_12's ECO so
+# read a hold buffer's net as its pin load alone: it put up to five hold buffers
+# on the SRAM address paths, read +0.8 ps of setup at SS in its session, and
+# -134.8 ps on the extraction after the route. Here the nets keep the route's
+# extraction until a repair changes them, and a changed net is estimated from
+# its placement, as before the route. The global router's estimate is not
+# taken: with it the hold repair legalized the whole placement at each pass
+# (2,384 cells moved or new on top_12's route, 4,258 nets to route again).
+proc eco_repair {script} {
+    rename ::design_is_routed ::eco_design_is_routed
+    proc ::design_is_routed {args} {
+        return 0
+    }
+    est::set_parasitics_src placement
+    set failed [catch {uplevel 1 $script} message options]
+    rename ::design_is_routed {}
+    rename ::eco_design_is_routed ::design_is_routed
+    return -options $options $message
+}
+
+# Every signal wire off the design, for a route from the guides alone
+proc eco_strip_wires {} {
+    set removed 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr removed
+        }
+    }
+    puts "eco: $removed wires removed, the route starts from the guides"
+    return $removed
+}
+
 proc eco_begin {} {
     set ::eco_before [eco_snapshot]
     global_route -start_incremental

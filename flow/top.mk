@@ -67,6 +67,9 @@ TOP_ECO_ROUNDS ?= 1
 # hold margin of the ECO's repair (ps), and its slew margin (percent)
 TOP_ECO_HOLD_MARGIN ?= 10
 TOP_ECO_SLEW_MARGIN ?= 20
+# the ECO's route: guides (every signal wire removed, routed from the guides)
+# or incremental (the router's ECO mode, which keeps the untouched nets' wires)
+TOP_ECO_ROUTE ?= guides
 # clock slew (ps) at SS that a port register's clock pin or a moved tree
 # buffer may reach: the limit is 60 ps at TT, and SS reads about 1.3 times TT
 # on the tile's clock pins (1.28 to 1.39 on those sampled after its tree)
@@ -123,7 +126,7 @@ TOP_ENV = FLOW_DIR=$(CURDIR)/flow TOP_DIR=$(TOP_DIR) TOP_REPORTS=$(TOP_REPORTS) 
 	TOP_CTS_DELAY_BUFFER=$(TOP_CTS_DELAY_BUFFER) TOP_CTS_DELAY_STEP=$(TOP_CTS_DELAY_STEP) \
 	TOP_CTS_TILE_BUFFER=$(TOP_CTS_TILE_BUFFER) TOP_CTS_TRUNK_STEP=$(TOP_CTS_TRUNK_STEP) \
 	TOP_TILE_CLOCK_EARLY=$(TOP_TILE_CLOCK_EARLY) \
-	TOP_PORT_SKEW=$(TOP_PORT_SKEW) TOP_PORT_LEAF_ADD=$(TOP_PORT_LEAF_ADD) TOP_ECO_ROUNDS=$(TOP_ECO_ROUNDS) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) TOP_GRT_PORT_SKEW=$(TOP_GRT_PORT_SKEW) TOP_PORT_CLOCK_SLEW=$(TOP_PORT_CLOCK_SLEW) TOP_PORT_CLOCK_REPEATER=$(TOP_PORT_CLOCK_REPEATER) \
+	TOP_PORT_SKEW=$(TOP_PORT_SKEW) TOP_PORT_LEAF_ADD=$(TOP_PORT_LEAF_ADD) TOP_ECO_ROUNDS=$(TOP_ECO_ROUNDS) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) TOP_ECO_ROUTE=$(TOP_ECO_ROUTE) TOP_GRT_PORT_SKEW=$(TOP_GRT_PORT_SKEW) TOP_PORT_CLOCK_SLEW=$(TOP_PORT_CLOCK_SLEW) TOP_PORT_CLOCK_REPEATER=$(TOP_PORT_CLOCK_REPEATER) \
 	TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_GRT_SLEW_MARGIN=$(TOP_GRT_SLEW_MARGIN) TOP_HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT) TOP_HOLD_CELLS='$(TOP_HOLD_CELLS)' TOP_CTS_LEAF_SPAN=$(TOP_CTS_LEAF_SPAN) \
 	TOP_ROUTING_ADJUSTMENT=$(TOP_ROUTING_ADJUSTMENT) \
 	TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) TOP_FILL='$(TOP_FILL)'
@@ -288,7 +291,7 @@ $(TOP_DIR)/stamps/6_1_eco: $(TOP_DIR)/6_route.odb
 $(TOP_DIR)/stamps/6_1_eco: STAMP_INPUTS = $(TOP_DIR)/6_route.odb flow/top_eco.tcl flow/eco.tcl flow/top_port_clock.tcl \
 	$(TOP_TIMING_SCRIPTS)
 $(TOP_DIR)/stamps/6_1_eco: STAMP_SETTINGS = $(TOP_HOLD_MARGIN) $(TOP_ROUTE_ITERATIONS) \
-	$(TOP_ROUTING_ADJUSTMENT) $(TOP_ECO_ROUNDS) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SLEW_MARGIN) $(TOP_HOLD_CELLS)
+	$(TOP_ROUTING_ADJUSTMENT) $(TOP_ECO_ROUNDS) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SLEW_MARGIN) $(TOP_ECO_ROUTE) $(TOP_HOLD_CELLS)
 $(TOP_DIR)/6_1_eco.odb: $(TOP_DIR)/stamps/6_1_eco
 	$(call top_stage,top_eco,6_1_eco,TOP_TEST_FREE=1 RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules)
 	@grep -H '_wns_\|port_register_offset' $(TOP_REPORTS)/6_1_*eco*.txt
@@ -332,3 +335,18 @@ top-hold-groups: $(TOP_DIR)/$(HOLD_GROUPS_STAGE).odb flow/top_hold_groups.tcl
 	$(call top_stage,top_hold_groups,$(HOLD_GROUPS_STAGE)_hold_groups,TOP_TEST_FREE=1 REPORT_STAGE=$(HOLD_GROUPS_STAGE) \
 		$(if $(HOLD_GROUPS_SPEF),REPORT_PARASITICS=$(HOLD_GROUPS_SPEF)))
 	@cat $(TOP_REPORTS)/$(HOLD_GROUPS_STAGE)_hold_groups.txt
+
+# hold at global route against the route's extraction, by group and tile
+# (scripts/hold_correlation.tcl and .py); reads the databases as they stand
+HOLD_CORRELATION_DIR ?= $(TOP_DIR)/hold_correlation
+.PHONY: top-hold-correlation
+top-hold-correlation:
+	@mkdir -p $(HOLD_CORRELATION_DIR)
+	$(TOP_ENV) DB=$(TOP_DIR)/5_grt.odb SPEF_SS=$(TOP_DIR)/5_grt_SS.spef SPEF_FF=$(TOP_DIR)/5_grt_FF.spef \
+		OUT=$(HOLD_CORRELATION_DIR)/grt.txt $(OPENROAD) -no_init -threads $(THREADS) -exit scripts/hold_correlation.tcl \
+		> $(HOLD_CORRELATION_DIR)/grt.log 2>&1
+	$(TOP_ENV) DB=$(TOP_DIR)/6_route.odb SPEF_SS=$(TOP_DIR)/6_1_route.spef SPEF_FF=$(TOP_DIR)/6_1_route.spef \
+		OUT=$(HOLD_CORRELATION_DIR)/route.txt $(OPENROAD) -no_init -threads $(THREADS) -exit scripts/hold_correlation.tcl \
+		> $(HOLD_CORRELATION_DIR)/route.log 2>&1
+	python3 scripts/hold_correlation.py $(HOLD_CORRELATION_DIR)/grt.txt $(HOLD_CORRELATION_DIR)/route.txt \
+		| tee $(HOLD_CORRELATION_DIR)/report.txt

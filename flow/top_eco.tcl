@@ -71,14 +71,28 @@ for {set round 1} {$round <= $::env(TOP_ECO_ROUNDS)} {incr round} {
     # hold buffers, and top_09 read 528 ps at SS there against 320 ps. scan_mode's
     # case is lifted as in the earlier stages. The slew margin covers a later
     # reroute: in top_10 one placement buffer's net came back 13% slower from it.
-    unset_case_analysis [get_ports scan_mode]
-    repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin 10
-    set_case_analysis 0 [get_ports scan_mode]
-    top_repair_timing $::env(TOP_ECO_HOLD_MARGIN)
-    unset_case_analysis [get_ports scan_mode]
-    repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin 10
-    set_case_analysis 0 [get_ports scan_mode]
+    eco_repair {
+        unset_case_analysis [get_ports scan_mode]
+        repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin 10
+        set_case_analysis 0 [get_ports scan_mode]
+        top_repair_timing $::env(TOP_ECO_HOLD_MARGIN)
+        unset_case_analysis [get_ports scan_mode]
+        repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin 10
+        set_case_analysis 0 [get_ports scan_mode]
+    }
+    set stage 6_1_eco_${round}_placed
+    source $::env(FLOW_DIR)/timing.tcl
     eco_end {}
+    # The router's ECO mode keeps the untouched nets' wires, but its first two
+    # passes still sweep the whole die, and on top_12 it then stalled at 484
+    # violations in the spine for two hours. With TOP_ECO_ROUTE = guides every
+    # signal wire goes and the router starts from the guides, as the route
+    # stage does (top_12's route: 0 violations in about 94 minutes).
+    if {$::env(TOP_ECO_ROUTE) eq "guides"} {
+        eco_strip_wires
+    } elseif {$::env(TOP_ECO_ROUTE) ne "incremental"} {
+        error "eco: TOP_ECO_ROUTE is $::env(TOP_ECO_ROUTE), not guides or incremental"
+    }
     eco_route -output_drc $::env(TOP_REPORTS)/6_1_eco_${round}_drc.rpt \
         -drc_report_iter_step 5 -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -verbose 1
     if {![design_is_routed]} {
