@@ -134,3 +134,13 @@ These cases were found while closing the top, each in a run's reports, and were 
      - serious
      - the balance stage gives a read gate whose registers all arrive more than 30 ps early delay buffers ahead of it, as it does the port registers' gates (top_11's global route had 624 hold buffers in ``sram_to_tile``)
      - top_11d's global route: five gates took 20 delay buffers, the spread fell from 213.5 to 136.3 ps at SS, and the hold buffers from 5,820 (top_11) to 4,799, 239 of them in ``sram_to_tile``; routed in top_12, whose extraction still read -49.8 ps of hold at FF from the read registers of tiles 6 and 7 into their tiles, so the fix is not yet enough for every column
+   * - C11
+     - ``repair_timing`` and ``repair_design`` on a routed design give each net that they change no parasitics (EST-0027, wire load models, none in this kit), so top_12's ECO read its hold buffers' nets at pin load: +0.8 ps of setup at SS in its session, -134.8 ps on the extraction after the route, with up to five HB4xp67 in series on the weight address paths into the SRAMs of tiles 13 to 15
+     - serious
+     - the ECO's repairs estimate the nets they change from their placement, and every other net keeps the route's extraction (``eco_repair`` in flow/eco.tcl); the global router's estimate was tried and legalized the whole placement at each pass
+     - scratch repairs of top_12's route (runs/top_13.rst): +24.7 ps of setup and +10.0 ps of hold at FF in the session with 304 hold buffers; top_13's ECO stage
+   * - C12
+     - hold at FF falls from the global route to the route's extraction by up to 71.6 ps into the tiles, and by a median of 40 to 61 ps for the SRAM read data of columns 6 and 7 alone, because the main tree's nets come out lighter routed than estimated while those columns' tile clock branches come out slower; 284 tile inputs and 168 SRAM pins miss hold on top_12's route
+     - serious
+     - none at global route, where a flat margin would buffer every column for the loss of two; the ECO repairs on the route's own extraction (C11)
+     - ``make top-hold-correlation`` on top_12 (runs/top_13.rst)

@@ -46,6 +46,8 @@ It had not finished when this record was written, so top_12 has no final databas
 
 An ECO route that holds every untouched net as special wiring, so that the router's first two passes have only the touched nets to route, was tried on a copy of the routed tile with 40 hold buffers (3 threads).
 It reached 0 violations in its fifth pass, and OpenROAD then crashed writing pin access points back to the database (``drt::io::Writer::updateDbAccessPoints``), so it is not in the flow.
+The same route started from the ECO's DEF in a scratch session did not crash, but was no faster (runs/top_13.rst).
+The reroute stage did not finish: the session ended while it ran, and top_13 took the route's database on with a new ECO.
 
 The SRAM abstract in the deck
 -----------------------------

@@ -1,0 +1,77 @@
+top_13: the ECO again on top_12's route, with the changed nets estimated and a route from the guides
+=====================================================================================================
+
+This run is ``make -j2 THREADS=12 top`` at commit ``369a701``, on the build folder of top_12.
+The stages whose scripts had changed in the shared-script commit (the tile's ``3_pdn`` and ``4_global_place``, the top's ``2_3_pdn`` and ``3_place``) ran again first; their databases came out the same, so no later stage's stamp changed, and the run went on from top_12's routed database (``6_route.odb``, 0 router violations) to a new ECO stage.
+
+Why the route missed hold
+-------------------------
+
+``make top-hold-correlation`` times every endpoint within 150 ps of a hold miss on top_12's global route (its SPEF at each corner) and on its route's extraction, at the worst of SS and FF, and compares them endpoint by endpoint::
+
+    group | endpoints | median change (ps) | largest loss (ps) | worst at route (ps) | misses at route
+    SRAM read register to register | 1024 | -0.1 | -31.2 | -18.4 | 6
+    SRAM read register to tile input | 1024 | -4.3 | -71.6 | -49.8 | 284
+    port to register | 669 | 12.2 | -38.2 | 15.6 | 0
+    register to SRAM pin | 1175 | -10.8 | -54.7 | -35.5 | 168
+    register to register | 6278 | -0.1 | -52.7 | -17.5 | 46
+    register to tile input | 559 | 6.0 | -66.9 | -36.6 | 96
+    tile output to register | 350 | -2.6 | -30.4 | -17.8 | 7
+    SRAM read register to tile input, median change by tile (ps):
+    0:-28.2 1:-13.4 2:-3.8 3:-4.6 4:9.6 5:6.5 6:-50.7 7:-61.3 8:-26.4 9:-0.4 10:18.1 11:1.2 12:3.0 13:6.0 14:-42.4 15:-40.1
+
+The loss is not spread evenly: it sits in columns 6 and 7 (tiles 6, 7, 14 and 15) and less in column 0.
+On the worst path, ``tiles[7].u_wgt_mem.rdata[61]`` into ``tiles[7].u_tile`` at FF, the read register's clock arrives at 440.7 ps on the global route and 400.1 ps routed, and the tile's clock pin at 361.7 and 380.0 ps; the data path falls from 64.0 to 53.3 ps.
+The main tree's nets come out lighter routed than the global route's estimate (``clknet_0_clk`` 18.4 fF against 13.6 fF extracted; over all nets the extracted capacitance is a median 0.79 of the estimate), while the tile clock branch of that column, long BUFx16f stages, comes out slower.
+A flat hold margin at global route would buffer every column for the loss of two, so the misses are left to the ECO, which repairs on the route's own extraction.
+
+Why the last ECO broke setup
+----------------------------
+
+top_12's ECO read +0.8 ps of setup at SS in its own session after the hold repair, and -134.8 ps on the extraction after the route.
+``repair_timing`` and ``repair_design`` take a routed design's parasitics to be the detailed route's, and a net that they change then has none (OpenROAD warns EST-0027 and falls back to wire load models, which this kit does not have).
+Each new hold buffer's net therefore counted as its pin load alone, and the repair put up to five HB4xp67 in series on the weight address paths from ``u_weight_ingress.port_index_q`` to the SRAMs of tiles 13 to 15; routed, they took 84 to 144 ps each at SS.
+Three repairs of the same route's extraction were tried in scratch sessions (6 or 8 threads), each on the same database and parasitics; the first two held ``scan_en`` at its ``func`` value, the third left it free as the flow's stages do:
+
+.. list-table:: the ECO's repairs in their own session, before routing
+   :header-rows: 1
+
+   * - source of the changed nets' parasitics
+     - hold buffers
+     - setup SS (ps)
+     - hold FF (ps)
+     - cells new, moved or resized
+   * - none (the routed design's default)
+     - 323
+     - +0.8
+     - +10.0
+     - 1,354
+   * - the global router's estimate
+     - 5
+     - +20.3
+     - -7.1
+     - 2,384 (the repair legalized the whole placement at each pass)
+   * - the placement estimate
+     - 304
+     - +24.7
+     - +10.0
+     - 1,238
+
+The ECO stage now repairs with the placement estimate for the nets it changes (``eco_repair`` in flow/eco.tcl), while every other net keeps the route's extraction; a tile test read the same capacitance before and after the repair on 301 untouched nets.
+
+The router's ECO mode stalled at 484 violations on top_12.
+The ECO now removes every signal wire after the repair and routes from the guides (``TOP_ECO_ROUTE = guides``), as the route stage does.
+
+A route with the untouched nets held
+------------------------------------
+
+Holding every untouched net as special wiring, shape for shape, was tried again from the ECO's DEF in a scratch session, on a copy of the routed tile with 40 buffers (80 touched nets, 26,061 nets held as 437,465 special boxes, 4 threads).
+It did not crash, but the router's first two passes still swept the whole tile (3 minutes each), and two shorts between a touched net and a held one could not be mended, since the held net cannot move; it stayed at 2 violations until its 64th pass, 2,318 s in all.
+The method is not in the flow.
+
+ECO and route
+-------------
+
+In its session the ECO resized 8 cells and added 39 slew buffers and 304 hold buffers (1,031 hold endpoints), and read setup +22.0 ps at SS and hold +10.0 ps at FF before legalization (``6_1_eco_1_placed``); 1,232 cells were new, moved or resized and 2,449 nets were touched.
+It then removed all 24,203 signal wires and routed from the guides.
+The route was still running when this part of the record was written.

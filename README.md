@@ -90,9 +90,10 @@ The test command is `make ci`, which `.ci/run` calls. It runs the model's self-c
 | `make tile-route` | tile clock tree, routing, cleanup, fill and GDS |
 | `make tile-views` | the tile's LEF and its Liberty at SS, FF and TT, each from a session of its own |
 | `make synth-top`, `make top-place`, `make top-cts`, `make top-grt` | top synthesis, placement, clock tree, tile clock balance and global route (`build/mvu_top/`) |
-| `make top-route`, `make top-eco`, `make top-reroute`, `make top-final`, `make top-gds` | top detailed route, timing ECO on the route's extraction (routes the touched nets again and keeps every other wire), a whole reroute from the guides where the ECO's route left violations, fill, extraction and GDS; `TOP_CLK_EDGE=north` puts the `clk` pin at the middle of the north edge |
+| `make top-route`, `make top-eco`, `make top-reroute`, `make top-final`, `make top-gds` | top detailed route, timing ECO on the route's extraction (the repairs estimate only the nets they change; the route then starts again from the guides, or with `TOP_ECO_ROUTE=incremental` keeps every untouched wire), a whole reroute from the guides where the ECO's route left violations, fill, extraction and GDS; `TOP_CLK_EDGE=north` puts the `clk` pin at the middle of the north edge |
 | `scripts/xcheck.sh` | four-state reset check of the top in Icarus |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC by mode, scan description) with a manifest, read back once in a fresh session (`build/handoff/`) |
+| `make top-hold-correlation` | hold at global route against the route's extraction, endpoint by endpoint, by group and by tile (`build/mvu_top/hold_correlation/`) |
 | `make top-hold-groups` | the top's hold buffers by path group at a stage (`HOLD_GROUPS_STAGE`), with each group's skew at FF |
 | `make top-analyses` | the known risks on the routed top: the accumulate loop per tile, the file read port region with pictures, SRAM read data and broadcast into each tile, power by group at TT (`build/analyses/`) |
 
