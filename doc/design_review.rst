@@ -123,7 +123,7 @@ These cases were found while closing the top, each in a run's reports, and were 
      - the global router keeps clock nets that reach a register or a clock gate to the signal layers, so 14,730 of 34,849 um of clock route lay on M2 and M3 in top_10's global route, while the tree was built on M5's resistance; after the repair the incremental reroute put one tree net on M2 for 160 ps at FF and the clock spread rose from 155 to 237 ps (top_09's second round: 181 to 288 ps)
      - serious
      - the router's rule stands, so the leaves are kept short and the distance goes to the nets above them, which do get M4 to M7: a leaf is cut until no group spans more than 20 um either way, and a leaf buffer more than 40 um from its sinks moves to their centre (the ``ring_clk`` leaf buffers stood about 90 um away). Moving buffers only 10 um away unbalanced the register tree (top_11b)
-     - top_11's global route: 12,379 of 16,400 um of leaf guides on M2 and M3 and 44 ``ring_clk`` pins over 75 ps at SS; top_11c's: every clock pin under 75 ps at SS, setup +0.6 ps, hold -3.7 ps at FF; not yet routed in detail or signed off
+     - top_11's global route: 12,379 of 16,400 um of leaf guides on M2 and M3 and 44 ``ring_clk`` pins over 75 ps at SS; top_11c's: every clock pin under 75 ps at SS; top_13's sign-off: clocks pass in both modes at every corner
    * - C9
      - every M4.S.2 marker lies between a signal pin and a supply bar of the kit's ``fakeram_256x64`` abstract, 24 nm apart on one M4 track (35 such gaps in each SRAM), with no shape of ours involved; the GDS carries the SRAM as its LEF because the kit has no layout for it
      - minor
@@ -138,9 +138,9 @@ These cases were found while closing the top, each in a run's reports, and were 
      - ``repair_timing`` and ``repair_design`` on a routed design give each net that they change no parasitics (EST-0027, wire load models, none in this kit), so top_12's ECO read its hold buffers' nets at pin load: +0.8 ps of setup at SS in its session, -134.8 ps on the extraction after the route, with up to five HB4xp67 in series on the weight address paths into the SRAMs of tiles 13 to 15
      - serious
      - the ECO's repairs estimate the nets they change from their placement, and every other net keeps the route's extraction (``eco_repair`` in flow/eco.tcl); the global router's estimate was tried and legalized the whole placement at each pass
-     - scratch repairs of top_12's route (runs/top_13.rst): +24.7 ps of setup and +10.0 ps of hold at FF in the session with 304 hold buffers; top_13's ECO stage
+     - scratch repairs of top_12's route (runs/top_13.rst): +24.7 ps of setup and +10.0 ps of hold at FF in the session with 304 hold buffers; top_13's ECO: +18.0 ps of setup at SS on its extraction and in sign-off
    * - C12
      - hold at FF falls from the global route to the route's extraction by up to 71.6 ps into the tiles, and by a median of 40 to 61 ps for the SRAM read data of columns 6 and 7 alone, because the main tree's nets come out lighter routed than estimated while those columns' tile clock branches come out slower; 284 tile inputs and 168 SRAM pins miss hold on top_12's route
      - serious
-     - none at global route, where a flat margin would buffer every column for the loss of two; the ECO repairs on the route's own extraction (C11)
+     - none at global route, where a flat margin would buffer every column for the loss of two; the ECO repairs on the route's own extraction (C11), and a last ECO repairs what its route from the guides moves (top_13: one endpoint at -3.3 ps at FF, tile 7)
      - ``make top-hold-correlation`` on top_12 (runs/top_13.rst)

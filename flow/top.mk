@@ -155,6 +155,7 @@ top-grt: $(TOP_DIR)/5_grt.odb
 top-route: $(TOP_DIR)/6_route.odb
 top-eco: $(TOP_DIR)/6_1_eco.odb
 top-reroute: $(TOP_DIR)/6_2_reroute.odb
+top-last-eco: $(TOP_DIR)/6_3_eco.odb
 top-final: $(TOP_DIR)/final.odb
 top-gds: $(TOP_DIR)/final.gds
 top-routed-image: runs/top_routed.png
@@ -303,13 +304,25 @@ $(TOP_DIR)/stamps/6_2_reroute: STAMP_SETTINGS = $(TOP_ROUTE_ITERATIONS)
 $(TOP_DIR)/6_2_reroute.odb: $(TOP_DIR)/stamps/6_2_reroute
 	$(call top_stage,top_reroute,6_2_reroute)
 
+# the last timing ECO, on the rerouted database, routing only the touched nets
+TOP_LAST_ECO_HOLD_MARGIN ?= 3
+$(TOP_DIR)/stamps/6_3_eco: $(TOP_DIR)/6_2_reroute.odb
+$(TOP_DIR)/stamps/6_3_eco: STAMP_INPUTS = $(TOP_DIR)/6_2_reroute.odb flow/top_eco_last.tcl flow/eco.tcl flow/top_port_clock.tcl \
+	$(TOP_TIMING_SCRIPTS)
+$(TOP_DIR)/stamps/6_3_eco: STAMP_SETTINGS = $(TOP_LAST_ECO_HOLD_MARGIN) $(TOP_ECO_SLEW_MARGIN) $(TOP_ROUTE_ITERATIONS) \
+	$(TOP_ROUTING_ADJUSTMENT) $(TOP_HOLD_CELLS)
+$(TOP_DIR)/6_3_eco.odb: $(TOP_DIR)/stamps/6_3_eco
+	$(call top_stage,top_eco_last,6_3_eco,TOP_TEST_FREE=1 TOP_LAST_ECO_HOLD_MARGIN=$(TOP_LAST_ECO_HOLD_MARGIN) \
+		RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules)
+	@grep -H '_wns_' $(TOP_REPORTS)/6_3_*eco*.txt
+
 # fill, final database, DEF, netlist and SPEF, and timing on the extraction
 TOP_FINAL := $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef
-$(TOP_DIR)/stamps/7_final: $(TOP_DIR)/6_2_reroute.odb
-$(TOP_DIR)/stamps/7_final: STAMP_INPUTS = $(TOP_DIR)/6_2_reroute.odb flow/finish.tcl $(TOP_TIMING_SCRIPTS)
+$(TOP_DIR)/stamps/7_final: $(TOP_DIR)/6_3_eco.odb
+$(TOP_DIR)/stamps/7_final: STAMP_INPUTS = $(TOP_DIR)/6_3_eco.odb flow/finish.tcl $(TOP_TIMING_SCRIPTS)
 $(TOP_DIR)/stamps/7_final: STAMP_SETTINGS = $(TOP_FILL)
 $(TOP_FINAL) &: $(TOP_DIR)/stamps/7_final
-	$(call top_stage,finish,7_final,LEVEL=top IN_DB=$(TOP_DIR)/6_2_reroute.odb OUT_DB=$(TOP_DIR)/final.odb \
+	$(call top_stage,finish,7_final,LEVEL=top IN_DB=$(TOP_DIR)/6_3_eco.odb OUT_DB=$(TOP_DIR)/final.odb \
 		OUT_DEF=$(TOP_DIR)/final.def OUT_NETLIST=$(TOP_DIR)/final.v OUT_SPEF=$(TOP_DIR)/final.spef \
 		SDC=$(TOP_SDC) REPORT_DIR=$(TOP_REPORTS) FILL_CELLS='$(TOP_FILL)' RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules)
 	$(call top_stage,top_report,7_report_func,SIGNOFF_MODE=func REPORT_STAGE=final REPORT_PARASITICS=$(TOP_DIR)/final.spef)

@@ -74,4 +74,68 @@ ECO and route
 
 In its session the ECO resized 8 cells and added 39 slew buffers and 304 hold buffers (1,031 hold endpoints), and read setup +22.0 ps at SS and hold +10.0 ps at FF before legalization (``6_1_eco_1_placed``); 1,232 cells were new, moved or resized and 2,449 nets were touched.
 It then removed all 24,203 signal wires and routed from the guides.
-The route was still running when this part of the record was written.
+The route from the guides took about 96 minutes on 12 threads and ended with 0 violations in its 14th pass, the same course as top_12's route (8,731 violations after the first pass, 59 after the twelfth).
+The reroute stage found no violation left and passed the database through.
+
+.. list-table:: mode func, SS unless noted, OpenROAD's reports on the extraction
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ps)
+     - hold WNS SS / FF (ps)
+     - hold TNS (ps)
+     - cells
+   * - route's extraction, before the ECO (top_12's route)
+     - +22.1
+     - -10.9 / -49.8
+     - -9,986.4
+     - 23,094
+   * - ECO's session, before legalization
+     - +22.0
+     - +27.9 / +10.0
+     - 0.0
+     - 24,318
+   * - ECO's extraction, routed from the guides
+     - +18.0
+     - +27.2 / -3.3
+     - -3.3
+     - 24,318
+   * - final (fill, extraction), ``shift``
+     - +118.4
+     - +16.5 / +6.2
+     - 0.0
+     - 24,318
+
+Sign-off
+--------
+
+``signoff run signoff/mvu_top.toml -j 8 --record --out build/signoff_top`` on the final database and GDS ended::
+
+    SIGNOFF FAIL mvu_top (not signed off): 25 passed; failed: slack, clocks, electrical; open: drc; not applicable: frozen, antenna, rebuilt, faults, record
+    fail hold/func/FF: -0.003338 ns (at least 0), tiles[7].u_wgt_mem.rdata[58]$_DFF_P_/QN to tiles[7].u_tile/wt_data[58]; 1 of 12335 endpoints miss, by 0.003338 ns in all
+    fail hold/shift/FF: -0.003338 ns (at least 0), tiles[7].u_wgt_mem.rdata[58]$_DFF_P_/QN to tiles[7].u_tile/wt_data[58]; 1 of 12336 endpoints miss, by 0.003338 ns in all
+    fail pending/*: nothing fails under the pending row mvu_top:electrical: remove the row
+    fail pending/*: nothing fails under the pending row mvu_top:clocks: remove the row
+    OPEN  drc          3 of 4 items passed, 3342 s
+    fail rule/M4.S.2: 562 of 'Min. horizontal spacing between M4 : 40nm' ... [open: tool: ...]
+    note: the deck ran on 279 of the die's 1392 windows; --seed draws others
+
+- **slack**: setup +18.0 ps at SS; one hold endpoint misses at FF in both modes by 3.3 ps, the read data of ``tiles[7]`` into its tile, the column that C12 names. The same figure as OpenROAD's report on the final extraction.
+- **electrical** and **clocks** now pass: no slew, capacitance or clock slew miss at any corner in either mode, so the two pending rows were removed (the tree's leaf rules of C8, and the ECO's slew margin).
+- **drc** stays on its tool row: 562 M4.S.2 markers in 279 windows, no other rule beyond a stock block's. ``make check-sram-markers`` ran on this run's whole ``violations.txt`` and passed: all 562 lie inside the ``fakeram_256x64`` abstract of 17 instances.
+- lvs, routing, ir, power, macros, parasitics, corners, sdc, constrained, exceptions, bench, mutants and the rest passed. Power at TT is 181.2 mW.
+
+Own checks on the same databases:
+
+- ``scripts/scan_shift.sh`` on the top: ``SCAN_SHIFT PASS: 140 chains, 812 cycles at 10 ns``.
+- ``make port-clock``: ``PORT_CLOCK PASS`` on the offsets (-35.6 to +41.1 ps against 58.8 ps); insertion at the port registers 671.8 ps mean and 723.5 ps latest at SS, against the 400 ps budget (R11, pending).
+- ``make check-top-floorplan`` and ``make check-vt-mix-top`` passed (SLVT 0.28% of 24,318 cells).
+- ``make check-sram-power``: ``SRAM_POWER PASS``, 17 SRAMs.
+- ``make flat-timing`` at FF in ``func``: every endpoint timed, setup +214.7 ps, hold -3.2 ps on the same path into ``tiles[7].u_tile/t1_wt_data[58]``, so it fails.
+
+The last miss
+-------------
+
+The route from the guides moved that one path by 13 ps.
+A last ECO stage (``flow/top_eco_last.tcl``, ``make top-last-eco``) now takes the rerouted database, repairs what misses to a hold margin of 3 ps, and routes only the touched nets in the router's ECO mode, every other wire kept; with nothing to repair it passes the database through.
+On top_13 it found setup +18.0 ps and hold -3.3 ps, changed 6 cells and touched 12 nets, and was routing when this record was written.

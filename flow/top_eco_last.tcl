@@ -1,0 +1,76 @@
+# mvu_top's last timing ECO, on the routed database after the reroute
+# The first ECO (flow/top_eco.tcl) repairs the route's misses and routes again
+# from the guides; that route moves a few paths by some picoseconds (top_13: one
+# hold endpoint at -3.3 ps at FF after it). This stage repairs only what then
+# misses, to a small hold margin (TOP_LAST_ECO_HOLD_MARGIN), and routes the
+# touched nets in the router's ECO mode, every other wire kept. With nothing to
+# repair the database passes through unchanged.
+
+read_db $::env(TOP_DIR)/6_2_reroute.odb
+source $::env(FLOW_DIR)/top_corners.tcl
+source $::env(FLOW_DIR)/constraints.tcl
+source $::env(FLOW_DIR)/eco.tcl
+source $::env(FLOW_DIR)/top_port_clock.tcl
+source $::env(FLOW_DIR)/top_port_registers.tcl
+set ::clock_tree_built 1
+read_constraints $::env(TOP_SDC) $::env(TOP_REPORTS)/6_3_check_sdc.txt
+set_dont_use [get_lib_cells $::env(DONT_USE)]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 $::env(TOP_ROUTING_ADJUSTMENT)
+
+proc read_extraction {db spef} {
+    eco_extract $db $spef $::env(TOP_DIR)/logs/[file rootname [file tail $spef]]_extract.log
+    foreach corner {SS FF} {
+        read_spef -corner $corner $spef
+    }
+}
+
+proc slew_misses {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    return [regexp {VIOLATED} [sta::redirect_string_end]]
+}
+
+set margin $::env(TOP_LAST_ECO_HOLD_MARGIN)
+read_extraction $::env(TOP_DIR)/6_2_reroute.odb $::env(TOP_DIR)/6_3_reroute.spef
+set level top
+set stage 6_3_before_eco
+source $::env(FLOW_DIR)/timing.tcl
+
+set hold [expr {min([sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] min]],
+                    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene FF] min]])}]
+set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]]
+set slew [slew_misses]
+puts [format "last eco: setup %.1f ps at SS, hold %.1f ps, slew misses %d" $setup $hold $slew]
+
+if {$hold < 0 || $setup < 0 || $slew} {
+    eco_begin
+    eco_repair {
+        if {$slew} {
+            unset_case_analysis [get_ports scan_mode]
+            repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin 10
+            set_case_analysis 0 [get_ports scan_mode]
+        }
+        top_repair_timing $margin
+    }
+    eco_end {}
+    eco_route -output_drc $::env(TOP_REPORTS)/6_3_eco_drc.rpt \
+        -drc_report_iter_step 5 -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -verbose 1
+    if {![design_is_routed]} {
+        error "last eco: mvu_top has unrouted nets"
+    }
+    set handle [open $::env(TOP_REPORTS)/6_3_eco_drc.rpt]
+    set violations [regexp -all -line {^violation type:} [read $handle]]
+    close $handle
+    if {$violations} {
+        error "last eco: $violations router violations left, see $::env(TOP_REPORTS)/6_3_eco_drc.rpt"
+    }
+    write_db $::env(TOP_DIR)/6_3_eco.odb
+    read_extraction $::env(TOP_DIR)/6_3_eco.odb $::env(TOP_DIR)/6_3_eco.spef
+} else {
+    file copy -force $::env(TOP_DIR)/6_2_reroute.odb $::env(TOP_DIR)/6_3_eco.odb
+}
+set stage 6_3_eco
+source $::env(FLOW_DIR)/timing.tcl

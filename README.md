@@ -6,9 +6,10 @@ Each tile has four lanes, so the engine completes 64 fused BF16 multiply-adds in
 
 ![placed top](runs/top_place.png)
 
-The engine is **not signed off**. The tile is routed to GDS and its whole `signoff run` gives SIGNOFF PASS (tile_09, and again beside top_10 with its measured views). The top is routed to GDS with no router violation (run top_10), and its whole `signoff run` gives SIGNOFF OPEN: 26 checks pass, slack in both modes at every corner, routing, LVS, power and IR among them, and everything that fails is on the pending list. It stays open on one pin's slew (5.9 ps over the limit), on clock slew at TT at 47 register clock pins, most of them on the `ring_clk` leaves, and on the M4 spacing markers inside the kit's SRAM abstract (runs/top_10.rst). Flat timing across the hierarchy passes in both modes at SS and FF with every endpoint timed.
-A rebuild on a new machine (top_11) reproduced the tile's sign-off and routed the top with no router violation; its ECO round was stopped unfinished after about 100 minutes of routing, so it has no sign-off run, and every top figure below is top_10's unless it names another run.
-The committed flow then ran again from the tree stage on (top_12): the route ended with 0 violations, but its ECO round of 323 hold buffers stalled at 484 router violations and the reroute after it had not finished at this commit, so top_12 has no sign-off run either (runs/top_12.rst).
+The engine is **not signed off**. The tile is routed to GDS and its whole `signoff run` gives SIGNOFF PASS (tile_09, and again beside top_10 with its measured views).
+The top's latest whole `signoff run` is top_13's (runs/top_13.rst): SIGNOFF FAIL with 25 checks passing, electrical and clock slew among them for the first time, and one hold endpoint at FF missing by 3.3 ps in both modes (the read data of tile 7 into its tile); drc stays open on its tool row, 562 M4.S.2 markers inside the kit's SRAM abstract.
+A last ECO stage that repairs that miss and routes only the touched nets was added after that run and had not finished at this commit.
+top_10's run was SIGNOFF OPEN on an older flow, with slack passing and clock and pin slew open.
 
 ![routed top](runs/top_routed.png)
 
@@ -21,7 +22,7 @@ The committed flow then ran again from the tree stage on (top_12): the route end
 | coverage | 90% of lines and branches | 100% lines, 99.0% branches (top); 100%, 100% (tile) | CI, tile_08 |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 20 of 20; the survivor is equivalent (doc/mutants.rst) | `signoff run signoff/mvu_top.toml --only mutants` |
 | tile cells | about 25,000 at four lanes | 25,342 at synthesis, 26,131 routed | tile_08 |
-| top cells | about 14,000 | 13,429 of its own at synthesis, 23,899 routed, of them 5,683 hold buffers | top_10 |
+| top cells | about 14,000 | 13,429 of its own at synthesis, 24,318 routed | top_13 |
 | tile outline | cell area / 0.62 at 1:1.4 | 59.616 x 84.240 um | tile_05 |
 | top outline | two rows of eight, channels at most 10 um | 576.288 x 231.660 um, 4.32 um channels | `make check-top-floorplan` on top_10, 24 of 24 |
 | tile setup at SS, 5% OCV, 35 ps | slack at least 0 | +141.4 ps | tile_08 sign-off |
@@ -30,16 +31,16 @@ The committed flow then ran again from the tree stage on (top_12): the route end
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | tile_09; again in top_10's sign-off run |
 | tile DRC and LVS | no class beyond a stock block's | 0 beyond 11,760 stock markers, LVS clean | tile_08 |
 | tile static IR drop | at most 0.5% | 0.285% (7.15 mW) | tile_08 |
-| top static IR drop | at most 1.5% | 0.80% on VDD, 0.77% on VSS; 181 mW at TT on the workload | top_10 sign-off |
+| top static IR drop | at most 1.5% | 0.66% on VDD, 0.71% on VSS; 181.2 mW at TT on the workload | top_13 sign-off |
 | file entry to adder | at most 20 um | 13.7 um | `make check-file-distance` on tile_08 |
-| top setup at SS | slack at least 0 | +20.6 ps (sign-off), passing in both modes at SS, TT and FF; +9.2 ps flat | top_10 sign-off, `make flat-timing` |
-| top hold at FF | slack at least 0 | +8.1 ps (sign-off), passing in both modes; +0.6 ps flat, inside tile 1 | top_10 sign-off, `make flat-timing` |
+| top setup at SS | slack at least 0 | +18.0 ps (sign-off), passing in both modes at SS, TT and FF | top_13 sign-off |
+| top hold at FF | slack at least 0 | -3.3 ps (sign-off) at one endpoint in both modes, `tiles[7].u_wgt_mem.rdata[58]` into its tile; -3.2 ps flat at FF in `func` | top_13 sign-off, `make flat-timing` |
 | accumulate loop at the top, each tile its own group | slack at least 0 in every tile | +169.2 ps in all 16 tiles, flat at SS | `make top-analyses` on top_10 |
-| port register offset from the mean | at most 5% of the period (58.8 ps) | -53.5 to +41.9 ps at SS, routed | `make port-clock` on top_10 |
-| `clk` insertion at the port registers, SS | at most 400 ps | 657.6 ps mean, 701.1 ps latest, routed; 532.0 ps at global route with the pin at the middle of the north edge | `make port-clock` on top_10; design review R11 |
-| top detailed route | no violation | 0 after the reroute stage; the ECO's own route stalled at 208 | top_10 |
+| port register offset from the mean | at most 5% of the period (58.8 ps) | -35.6 to +41.1 ps at SS, routed | `make port-clock` on top_13 |
+| `clk` insertion at the port registers, SS | at most 400 ps | 671.8 ps mean, 723.5 ps latest, routed (top_13); 532.0 ps at global route with the pin at the middle of the north edge (top_10's flow) | `make port-clock`; design review R11 |
+| top detailed route | no violation | 0 after the ECO's route from the guides | top_13 |
 | scan chains | at most 500 flops, every chain shifts | tile 8 chains of 296 or 297; top 140 chains, tile chains 298 or 299 | `scripts/scan_shift.sh` |
-| SLVT share | at most 35% at each level | 0.28% tile, 0.37% top | `scripts/check_vt_mix.tcl`, top_10 |
+| SLVT share | at most 35% at each level | 0.28% tile, 0.28% top | `scripts/check_vt_mix.tcl`, tile_08 and top_13 |
 
 Figures from OpenROAD's own reports are estimates until the sign-off command reads the routed layout.
 The SRAM has only a typical timing view, so every SRAM figure is an estimate.
@@ -53,15 +54,13 @@ A later RTL change needs a reason from a report, a review or a failing test.
 
 ## What is closed and what is open
 
-Closed: the specification, interface, reference model and RTL of both levels, the testbench with its 12 runs, coverage and mutants, the tile, which is signed off, and at the top slack, routing, LVS, the port register offsets and flat timing across the hierarchy in both modes.
+Closed: the specification, interface, reference model and RTL of both levels, the testbench with its 12 runs, coverage and mutants, the tile, which is signed off, and at the top setup, routing, LVS, IR, electrical limits, clock slew (top_13's sign-off), the port register offsets and the scan chains.
 
 Open:
-- clock slew at TT at 47 register clock pins, 107.06 ps at worst against 60 ps, 40 of them on four `ring_clk` leaves that the global router laid largely on M2 and M3 (top_10). The router gives every leaf clock net the signal layers, so the tree stage now keeps leaves within 20 um and moves a leaf buffer that lies far from its registers to them; on the global route that left no clock pin over 75 ps at SS (top_11c), but that flow has not yet been routed in detail or signed off (design review C8);
-- the SRAM read registers behind their read gates arrived up to 137 ps before the registers' mean, which set the clock spread (227.5 ps at top_11's global route) and the worst hold misses into the tiles; the balance stage now delays those gates, which took the spread to 136.3 ps on the global route (top_11d); routed in top_12, the worst hold misses still ran from the read registers of tiles 6 and 7 into their tiles (-49.8 ps at FF on the route's extraction), so the fix does not yet hold through the route for every column (design review C10);
-- slew at one placement buffer's output, 325.9 ps against 320 ps at SS, after the reroute that followed the ECO (top_10); the ECO now repairs slew to a 20% margin, not yet through a sign-off run;
-- the ECO's time and convergence: top_11's round of 706 hold buffers took about 27 minutes a router pass on 12 threads and did not finish, and top_12's round of 323 hold buffers took about two hours, stopped once on DRT-1231 and held at 484 violations, because the router's first two passes route the whole die again (runs/top_11.rst, runs/top_12.rst);
-- drc, a tool row: the sign-off run draws the kit's `fakeram_256x64`, which has no GDS, from its LEF into every deck window, and the abstract's own signal pins stand 24 nm from its supply bars, so the deck gives M4.S.2 markers that no stream of ours can remove (an empty SRAM cell still gave 644, top_12); `make check-sram-markers` stands in and passes only when every marker is a gap inside one SRAM's abstract (design review C9);
-- the 400 ps insertion budget at the top's port registers: 657.6 ps routed with the west pin, and 532.0 ps at global route in a second attempt with the pin at the middle of the north edge (design review R11);
+- hold at FF: one endpoint misses by 3.3 ps in both modes in top_13's sign-off and flat timing, the read data of tile 7 into its tile. Hold falls from global route to route by a median of 40 to 61 ps on the read data of columns 6 and 7, because the main tree comes out lighter routed than estimated and those columns' tile clock branches slower (design review C12, `make top-hold-correlation`); the ECO repairs on the route's extraction, and its route from the guides moved this one path by 13 ps. The last ECO stage (`make top-last-eco`) repairs it and routes only the touched nets; it was running at this commit;
+- the ECO's time: its repairs are now right for setup (C11), but a round routes the whole top again, about 96 minutes on 12 threads (top_13); the router's ECO mode stalled at 484 violations in top_12, and holding the untouched nets as special wiring was no faster on a tile test (runs/top_13.rst);
+- drc, a tool row: the sign-off run draws the kit's `fakeram_256x64`, which has no GDS, from its LEF into every deck window, and the abstract's own signal pins stand 24 nm from its supply bars, so the deck gives M4.S.2 markers that no stream of ours can remove (an empty SRAM cell still gave 644, top_12); `make check-sram-markers` stands in and passes only when every marker is a gap inside one SRAM's abstract, and passed on top_13's whole run, 562 markers (design review C9);
+- the 400 ps insertion budget at the top's port registers: 671.8 ps mean routed with the west pin (top_13; 657.6 ps on top_10), and 532.0 ps at global route in a second attempt with the pin at the middle of the north edge (design review R11);
 
 Own checks that stand where the sign-off command does not judge, each a make target: `check-scan-shift-tile`, `check-scan-shift-top`, `check-four-state`, `check-vt-mix-tile`, `check-vt-mix-top`, `check-floorplan`, `check-top-floorplan`, `check-file-distance`, `flat-timing` (with the accumulate loop of every tile), `port-clock` `check-sram-power` and `check-sram-markers`.
 Flat timing times every flop in both modes. The kit's clock gates give their open-gate arc a falling edge only, so once case analysis holds a gate open in shift, OpenSTA passes no rising edge to the flops behind it; the check reads a copy of the kit's sequential Liberty in which that arc also rises (`scripts/icg_liberty.py`), and it fails on any gate without a rising edge and any register without a timed data pin. Nets that cross a tile port are timed on the two levels' SPEFs joined at the pin (`scripts/spef_stitch.py`).
@@ -90,7 +89,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the model's self-c
 | `make tile-route` | tile clock tree, routing, cleanup, fill and GDS |
 | `make tile-views` | the tile's LEF and its Liberty at SS, FF and TT, each from a session of its own |
 | `make synth-top`, `make top-place`, `make top-cts`, `make top-grt` | top synthesis, placement, clock tree, tile clock balance and global route (`build/mvu_top/`) |
-| `make top-route`, `make top-eco`, `make top-reroute`, `make top-final`, `make top-gds` | top detailed route, timing ECO on the route's extraction (the repairs estimate only the nets they change; the route then starts again from the guides, or with `TOP_ECO_ROUTE=incremental` keeps every untouched wire), a whole reroute from the guides where the ECO's route left violations, fill, extraction and GDS; `TOP_CLK_EDGE=north` puts the `clk` pin at the middle of the north edge |
+| `make top-route`, `make top-eco`, `make top-reroute`, `make top-last-eco`, `make top-final`, `make top-gds` | top detailed route, timing ECO on the route's extraction (the repairs estimate only the nets they change; the route then starts again from the guides, or with `TOP_ECO_ROUTE=incremental` keeps every untouched wire), a whole reroute from the guides where the ECO's route left violations, a last ECO that repairs what still misses and routes only the touched nets, fill, extraction and GDS; `TOP_CLK_EDGE=north` puts the `clk` pin at the middle of the north edge |
 | `scripts/xcheck.sh` | four-state reset check of the top in Icarus |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC by mode, scan description) with a manifest, read back once in a fresh session (`build/handoff/`) |
 | `make top-hold-correlation` | hold at global route against the route's extraction, endpoint by endpoint, by group and by tile (`build/mvu_top/hold_correlation/`) |
