@@ -138,4 +138,27 @@ The last miss
 
 The route from the guides moved that one path by 13 ps.
 A last ECO stage (``flow/top_eco_last.tcl``, ``make top-last-eco``) now takes the rerouted database, repairs what misses to a hold margin of 3 ps, and routes only the touched nets in the router's ECO mode, every other wire kept; with nothing to repair it passes the database through.
-On top_13 it found setup +18.0 ps and hold -3.3 ps, changed 6 cells and touched 12 nets, and was routing when this record was written.
+On top_13 it found setup +18.0 ps and hold -3.3 ps, added 6 hold buffers (6 endpoints under the 3 ps margin) and touched 12 nets.
+Its route kept every other wire: 260 violations after the first pass, 255 after the second (each about 35 minutes on 8 threads, the whole die swept), then 4 and 0; about 88 minutes for the stage.
+A second copy of the stage was started by mistake, through ``make -k flat-timing``, whose inputs depend on the final database; it was stopped within 7 minutes, but it had truncated the stage's log, which is partly lost.
+
+On its extraction and the final one the top reads setup +19.6 ps at SS and hold -0.2 ps at FF (24,324 cells, 3,604.6 um2): the 12 rerouted nets moved another path, ``tiles[7].u_wgt_mem.rdata[17]`` into ``column_pre_data[232]``, from above the margin to -0.2 ps.
+
+Second sign-off
+---------------
+
+``signoff run signoff/mvu_top.toml -j 10 --record --out build/signoff_top`` on the new final database and GDS::
+
+    PASS  electrical   13 of 13 items passed, 642 s
+    FAIL  slack        34 of 36 items passed, 644 s
+        fail hold/func/FF: -0.000192 ns (at least 0), tiles[7].u_wgt_mem.rdata[17]$_DFF_P_/QN to column_pre_data[232]$_DFF_P_/SI; 1 of 12335 endpoints miss, by 0.000192 ns in all
+        fail hold/shift/FF: -0.000192 ns (at least 0), tiles[7].u_wgt_mem.rdata[17]$_DFF_P_/QN to column_pre_data[232]$_DFF_P_/SI; 1 of 12336 endpoints miss, by 0.000192 ns in all
+    PASS  lvs          7 of 7 items passed, 890 s
+    PASS  clocks       16 of 16 items passed, 1079 s
+    PASS  ir           2 of 2 items passed, 1093 s
+    PASS  routing      6 of 6 items passed, 1716 s
+
+``make port-clock`` on it: offsets pass; insertion 669.5 ps mean and 721.5 ps latest at SS.
+``make flat-timing``: ``FLAT_TIMING PASS`` at SS in ``func`` and in ``shift``; at FF in ``func`` it fails on the same path (hold -0.2 ps, setup +214.0 ps, no endpoint unconstrained or untimed).
+
+The one miss by 0.2 ps is what a last ECO's own route moves: the margin of 3 ps was not enough for the 3.1 ps that the route of 12 nets moved a path beside them. The stage's margin is a setting (``TOP_LAST_ECO_HOLD_MARGIN``); a next round on this database with a wider margin, and an ECO that times the touched nets' neighbours after their route, were not run in this session.
