@@ -158,7 +158,12 @@ Second sign-off
     PASS  ir           2 of 2 items passed, 1093 s
     PASS  routing      6 of 6 items passed, 1716 s
 
+    OPEN  drc          3 of 4 items passed, 2780 s
+        fail rule/M4.S.2: 562 of 'Min. horizontal spacing between M4 : 40nm' ... [open: tool: ...]
+    SIGNOFF FAIL mvu_top (not signed off): 27 passed; failed: slack; open: drc; not applicable: frozen, antenna, rebuilt, faults, record
+
+``make check-sram-markers`` on this run: all 562 markers inside the abstract of 17 SRAMs; ``make check-sram-power`` passed.
 ``make port-clock`` on it: offsets pass; insertion 669.5 ps mean and 721.5 ps latest at SS.
-``make flat-timing``: ``FLAT_TIMING PASS`` at SS in ``func`` and in ``shift``; at FF in ``func`` it fails on the same path (hold -0.2 ps, setup +214.0 ps, no endpoint unconstrained or untimed).
+``make flat-timing``: ``FLAT_TIMING PASS`` at SS in ``func`` and in ``shift``; at FF in ``func`` and in ``shift`` it fails on the same path (hold -0.2 ps; in ``func`` setup +214.0 ps), no endpoint unconstrained or untimed.
 
 The one miss by 0.2 ps is what a last ECO's own route moves: the margin of 3 ps was not enough for the 3.1 ps that the route of 12 nets moved a path beside them. The stage's margin is a setting (``TOP_LAST_ECO_HOLD_MARGIN``); a next round on this database with a wider margin, and an ECO that times the touched nets' neighbours after their route, were not run in this session.

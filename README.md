@@ -7,7 +7,7 @@ Each tile has four lanes, so the engine completes 64 fused BF16 multiply-adds in
 ![placed top](runs/top_place.png)
 
 The engine is **not signed off**. The tile is routed to GDS and its whole `signoff run` gives SIGNOFF PASS (tile_09, and again beside top_10 with its measured views).
-The top's latest whole `signoff run` is top_13's (runs/top_13.rst): SIGNOFF FAIL on one hold endpoint at FF, `tiles[7].u_wgt_mem.rdata[17]` into `column_pre_data[232]`, which misses by 0.2 ps in both modes; setup (+19.6 ps), electrical limits, clock slew, LVS, routing and IR pass, and drc stays open on its tool row, the M4.S.2 markers inside the kit's SRAM abstract.
+The top's latest whole `signoff run` is top_13's (runs/top_13.rst): SIGNOFF FAIL with 27 checks passing and slack failing on one hold endpoint at FF, `tiles[7].u_wgt_mem.rdata[17]` into `column_pre_data[232]`, which misses by 0.2 ps in both modes; setup (+19.6 ps), electrical limits, clock slew, LVS, routing and IR pass, and drc stays open on its tool row, the M4.S.2 markers inside the kit's SRAM abstract.
 The miss is what the last ECO's own route moved (a 3 ps margin against a 3.1 ps move); a next round was not run.
 top_10's run was SIGNOFF OPEN on an older flow, with slack passing and clock and pin slew open.
 
