@@ -65,7 +65,9 @@ TOP_GRT_PORT_SKEW ?= 30
 # the touched nets again and keeps every other wire
 TOP_ECO_ROUNDS ?= 1
 # hold margin of the ECO's repair (ps), and its slew margin (percent)
-TOP_ECO_HOLD_MARGIN ?= 10
+# The route from the guides after the repair moved top_13's worst hold endpoint
+# by 13.3 ps, so a 10 ps margin left it at -3.3 ps.
+TOP_ECO_HOLD_MARGIN ?= 15
 TOP_ECO_SLEW_MARGIN ?= 20
 # the ECO's route: guides (every signal wire removed, routed from the guides)
 # or incremental (the router's ECO mode, which keeps the untouched nets' wires)
@@ -289,7 +291,7 @@ $(TOP_DIR)/6_route.odb: $(TOP_DIR)/stamps/6_route
 
 # timing ECO on the route's extraction, routing only the touched nets
 $(TOP_DIR)/stamps/6_1_eco: $(TOP_DIR)/6_route.odb
-$(TOP_DIR)/stamps/6_1_eco: STAMP_INPUTS = $(TOP_DIR)/6_route.odb flow/top_eco.tcl flow/eco.tcl flow/top_port_clock.tcl \
+$(TOP_DIR)/stamps/6_1_eco: STAMP_INPUTS = $(TOP_DIR)/6_route.odb flow/top_eco.tcl flow/top_eco_session.tcl flow/eco.tcl flow/top_port_clock.tcl \
 	$(TOP_TIMING_SCRIPTS)
 $(TOP_DIR)/stamps/6_1_eco: STAMP_SETTINGS = $(TOP_HOLD_MARGIN) $(TOP_ROUTE_ITERATIONS) \
 	$(TOP_ROUTING_ADJUSTMENT) $(TOP_ECO_ROUNDS) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SLEW_MARGIN) $(TOP_ECO_ROUTE) $(TOP_HOLD_CELLS)
@@ -299,15 +301,16 @@ $(TOP_DIR)/6_1_eco.odb: $(TOP_DIR)/stamps/6_1_eco
 
 # detailed route again from the guides, where the ECO's route left violations
 $(TOP_DIR)/stamps/6_2_reroute: $(TOP_DIR)/6_1_eco.odb
-$(TOP_DIR)/stamps/6_2_reroute: STAMP_INPUTS = $(TOP_DIR)/6_1_eco.odb flow/top_reroute.tcl
+$(TOP_DIR)/stamps/6_2_reroute: STAMP_INPUTS = $(TOP_DIR)/6_1_eco.odb flow/top_reroute.tcl flow/eco.tcl
 $(TOP_DIR)/stamps/6_2_reroute: STAMP_SETTINGS = $(TOP_ROUTE_ITERATIONS)
 $(TOP_DIR)/6_2_reroute.odb: $(TOP_DIR)/stamps/6_2_reroute
 	$(call top_stage,top_reroute,6_2_reroute)
 
 # the last timing ECO, on the rerouted database, routing only the touched nets
-TOP_LAST_ECO_HOLD_MARGIN ?= 3
+# The last ECO's own route moved top_13's next endpoint by 3.1 ps, past a 3 ps margin.
+TOP_LAST_ECO_HOLD_MARGIN ?= 10
 $(TOP_DIR)/stamps/6_3_eco: $(TOP_DIR)/6_2_reroute.odb
-$(TOP_DIR)/stamps/6_3_eco: STAMP_INPUTS = $(TOP_DIR)/6_2_reroute.odb flow/top_eco_last.tcl flow/eco.tcl flow/top_port_clock.tcl \
+$(TOP_DIR)/stamps/6_3_eco: STAMP_INPUTS = $(TOP_DIR)/6_2_reroute.odb flow/top_eco_last.tcl flow/top_eco_session.tcl flow/eco.tcl flow/top_port_clock.tcl \
 	$(TOP_TIMING_SCRIPTS)
 $(TOP_DIR)/stamps/6_3_eco: STAMP_SETTINGS = $(TOP_LAST_ECO_HOLD_MARGIN) $(TOP_ECO_SLEW_MARGIN) $(TOP_ROUTE_ITERATIONS) \
 	$(TOP_ROUTING_ADJUSTMENT) $(TOP_HOLD_CELLS)

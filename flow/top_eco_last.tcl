@@ -6,26 +6,9 @@
 # touched nets in the router's ECO mode, every other wire kept. With nothing to
 # repair the database passes through unchanged.
 
-read_db $::env(TOP_DIR)/6_2_reroute.odb
-source $::env(FLOW_DIR)/top_corners.tcl
-source $::env(FLOW_DIR)/constraints.tcl
-source $::env(FLOW_DIR)/eco.tcl
-source $::env(FLOW_DIR)/top_port_clock.tcl
-source $::env(FLOW_DIR)/top_port_registers.tcl
-set ::clock_tree_built 1
-read_constraints $::env(TOP_SDC) $::env(TOP_REPORTS)/6_3_check_sdc.txt
-set_dont_use [get_lib_cells $::env(DONT_USE)]
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 $::env(TOP_ROUTING_ADJUSTMENT)
-
-proc read_extraction {db spef} {
-    eco_extract $db $spef $::env(TOP_DIR)/logs/[file rootname [file tail $spef]]_extract.log
-    foreach corner {SS FF} {
-        read_spef -corner $corner $spef
-    }
-}
+set eco_input 6_2_reroute.odb
+set eco_check_sdc 6_3_check_sdc.txt
+source $::env(FLOW_DIR)/top_eco_session.tcl
 
 proc slew_misses {} {
     sta::redirect_string_begin

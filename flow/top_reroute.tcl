@@ -2,6 +2,7 @@
 
 read_db $::env(TOP_DIR)/6_1_eco.odb
 set_routing_layers -signal M2-M7 -clock M4-M7
+source $::env(FLOW_DIR)/eco.tcl
 
 # violations that the ECO's last round left
 set report ""
@@ -24,16 +25,7 @@ puts "reroute: [expr {$report eq "" ? "no ECO round" : $report}], $violations vi
 # SRAMs of columns 3 and 11). Every signal wire is then removed and the router
 # starts again from the guides, as the route stage does.
 if {$violations > 0} {
-    set removed 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr removed
-        }
-    }
-    puts "reroute: $removed wires removed"
+    eco_strip_wires
     detailed_route -output_drc $::env(TOP_REPORTS)/6_2_reroute_drc.rpt \
         -drc_report_iter_step 5 -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -verbose 1
     if {![design_is_routed]} {
