@@ -30,41 +30,7 @@ proc fail {message} {
 }
 set failures {}
 
-# Scan loads of a net through buffers and inverters: flops' SI, blocks'
-# scan_in pins and scan_out ports, each with the inversions on the way.
-proc scan_loads {net inversions} {
-    set loads {}
-    set queue [list [list $net $inversions]]
-    while {[llength $queue]} {
-        set queue [lassign $queue item]
-        lassign $item net inversions
-        if {$net eq "NULL"} continue
-        foreach bterm [$net getBTerms] {
-            if {[string match {scan_out\[*\]} [$bterm getName]]} {
-                lappend loads [list port [$bterm getName] $inversions]
-            }
-        }
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set master [$inst getMaster]
-            set pin [[$iterm getMTerm] getName]
-            if {[$master isBlock]} {
-                if {[string match {scan_in\[*\]} $pin]} {
-                    lappend loads [list block [list $inst $pin] $inversions]
-                }
-            } elseif {$pin eq "SI"} {
-                lappend loads [list flop $inst $inversions]
-            } elseif {$pin eq "A" && [regexp {^(BUF|HB\d)} [$master getName]]} {
-                lappend queue [list [[$inst findITerm Y] getNet] $inversions]
-            } elseif {$pin eq "A" && [regexp {^(INV|CKINV)} [$master getName]]} {
-                lappend queue [list [[$inst findITerm Y] getNet] [expr {$inversions + 1}]]
-            }
-        }
-    }
-    return $loads
-}
-
+source [file join [file dirname [info script]] scan_loads.tcl]
 source $::env(FLOW_DIR)/clock_port.tcl
 
 set ports [lsort -dictionary [lmap bterm [$block getBTerms] {

@@ -37,56 +37,7 @@ proc fail {message} {
     puts "FAIL $message"
 }
 
-proc driver_count {net} {
-    set count 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            incr count
-        }
-    }
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "INPUT"} {
-            incr count
-        }
-    }
-    return $count
-}
-
-# Everything that a net reaches through buffers and inverters: scan inputs of
-# flops, pins of blocks and output ports, each with the inversions on the way.
-proc scan_loads {net inversions depth} {
-    if {$depth > 32} {
-        fail "[plain [$net getName]]: more than 32 buffers in a row"
-        return {}
-    }
-    if {[driver_count $net] != 1} {
-        fail "net [plain [$net getName]]: [driver_count $net] drivers"
-    }
-    set loads {}
-    foreach bterm [$net getBTerms] {
-        if {[string match {scan_out\[*\]} [$bterm getName]]} {
-            lappend loads [list port [$bterm getName] $inversions]
-        }
-    }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        set pin [[$iterm getMTerm] getName]
-        if {[$master isBlock]} {
-            if {[string match {scan_in\[*\]} $pin]} {
-                lappend loads [list block "[$inst getName]/$pin" $inversions]
-            }
-        } elseif {$pin eq "SI"} {
-            lappend loads [list flop [$inst getName] $inversions]
-        } elseif {[regexp {^(BUF|HB\d)} [$master getName]] && $pin eq "A"} {
-            lappend loads {*}[scan_loads [[$inst findITerm Y] getNet] $inversions [expr {$depth + 1}]]
-        } elseif {[regexp {^(INV|CKINV)} [$master getName]] && $pin eq "A"} {
-            lappend loads {*}[scan_loads [[$inst findITerm Y] getNet] [expr {$inversions + 1}] [expr {$depth + 1}]]
-        }
-    }
-    return $loads
-}
+source [file join [file dirname [info script]] scan_loads.tcl]
 
 # scan flops and clock gates
 set flops {}
@@ -120,9 +71,17 @@ foreach port $ports {
     set inversions 0
     set end ""
     while {1} {
-        set loads [scan_loads $net $inversions 0]
+        set loads [scan_loads $net $inversions]
         if {[llength $loads] != 1} {
-            fail "$port: [llength $loads] scan loads after [llength $members] flops [lrange $loads 0 3]"
+            set names [lmap load [lrange $loads 0 3] {
+                lassign $load kind target
+                switch $kind {
+                    port {set target}
+                    block {lassign $target inst pin; string cat [plain [$inst getName]] / $pin}
+                    default {plain [$target getName]}
+                }
+            }]
+            fail "$port: [llength $loads] scan loads after [llength $members] flops, first $names"
             set end broken
             break
         }
@@ -132,10 +91,11 @@ foreach port $ports {
             break
         }
         if {$kind eq "block"} {
-            set end $target
+            lassign $target inst pin
+            set end "[$inst getName]/$pin"
             break
         }
-        set name $target
+        set name [$target getName]
         if {[dict exists $on_chain $name]} {
             fail "$port: [plain $name] already on [dict get $on_chain $name]"
             set end broken
