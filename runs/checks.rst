@@ -212,6 +212,9 @@ Each failing input was a scratch copy under the build folder.
    * - scan shift, top trace
      - the top netlist with tile 0's ``scan_out[6]`` and ``scan_out[7]`` nets swapped
      - exit status 1, ``scan_in[6]: tiles[0].u_tile/scan_out[6] reaches {port {scan_out[7]} 0}``
+   * - scan shift, trace through the shared chain walk (``scripts/scan_loads.tcl``)
+     - the routed tile of top_14's build with the ``SI`` of ``drn_data[0]`` moved onto the ``scan_in[0]`` net
+     - exit status 1, ``scan_in[0]: 2 scan loads after 0 flops, first {lanes[0].lane/file/entry[2].value[27]$_DFF_P_} {drn_data[0]$_DFF_P_}``
    * - scan shift
      - a database that does not exist, and a ``PATH`` without the tools' folder
      - exit status 1, ``SCAN_SHIFT FAIL: build/mvu_tile/nothing.odb missing`` and ``SCAN_SHIFT FAIL: openroad not found``
