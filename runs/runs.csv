@@ -25,3 +25,4 @@ top_11c,mvu_top,"global route from top_11's placement, the ring_clk leaf buffers
 top_11d,mvu_top,"global route from top_11c's tree, the SRAM read gates delayed to the registers' mean; clock spread 136.3 ps at SS",-9.2,-9.2,-,-3.8,0,not routed,3472.9,23094,top_11.rst
 top_12,mvu_top,"ECO round on the route (0 violations), stalled at 484 router violations; reroute unfinished",-134.8,-326.6,-,-3.7,0,484 router violations after the ECO,3609.4,24440,top_12.rst
 top_13,mvu_top,"ECO on top_12's route with the changed nets estimated, routed from the guides (0 violations), then a last ECO of 6 hold buffers routed in ECO mode; sign-off: electrical, clocks, lvs and ir pass, one hold endpoint at FF misses by 0.2 ps",19.6,0.0,-,-0.2,0,0 (router),3604.6,24324,top_13.rst
+tile_10,mvu_tile,GDS rebuilt on a new machine (SIGNOFF PASS),141.4,0.0,169.2,3.9,0,0,3170.3,26131,tile_10.rst
