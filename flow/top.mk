@@ -66,7 +66,9 @@ TOP_GRT_PORT_SKEW ?= 30
 TOP_ECO_ROUNDS ?= 1
 # hold margin of the ECO's repair (ps), and its slew margin (percent)
 # The route from the guides after the repair moved top_13's worst hold endpoint
-# by 13.3 ps, so a 10 ps margin left it at -3.3 ps.
+# by 13.3 ps, so a 10 ps margin left it at -3.3 ps. At 15 ps top_14's moved by
+# 18.2 ps to -3.2 ps, with about 1,000 more hold cells, and the last ECO
+# repaired it.
 TOP_ECO_HOLD_MARGIN ?= 15
 TOP_ECO_SLEW_MARGIN ?= 20
 # the ECO's route: guides (every signal wire removed, routed from the guides)
