@@ -5,7 +5,7 @@ Shoreline-MVU is handed over as one hard macro, ``mvu_top``, of 576.288 x 231.66
 It contains 16 copies of the hardened tile ``mvu_tile`` in two mirrored rows of eight and 17 ``fakeram_256x64`` SRAMs in a spine between the rows.
 The chip sees only ``mvu_top``. Ports, formats and behaviour are in the interface document (Shoreline-MVU interface).
 
-The macro is not signed off. The tile is (runs tile_08 and tile_09), and the top's latest whole sign-off run (top_10) passes slack, routing and LVS and stays open on clock slew, one pin's slew and the SRAM abstract's spacing markers.
+The macro is not signed off. The tile is (runs tile_08 to tile_10), and the top's latest whole sign-off run (top_14) passes every check but drc, which stays open on the SRAM abstract's spacing markers, a fault of the sign-off command's treatment of the kit's SRAM abstract.
 Its open items are listed at the end of this document, and every figure here names the run that produced it.
 
 Hand-off views
@@ -57,10 +57,10 @@ The report then gives, for every port, the setup and hold slack through the Libe
 The GDS is read by KLayout and held to the LEF's outline.
 The tile's LEF and Liberty must also be identical to the views that the top was built with.
 
-Both levels' views were read back this way on the final databases of runs tile_09 and top_10, and the check passed.
-Through the top's Liberty, input hold reads 20.8 to 48.2 ps better than on the routed top at SS (13.0 to 30.0 ps at FF), and output setup up to 68.4 ps worse, so the chip should time the macro's ports for hold from the netlist, SPEF and SDC.
-The SDC gave the flow's worst slacks to 0.1 ps in both modes at both corners, and the LEF and both Liberty files were identical to the views that the top was built with.
-The Liberty against the routed tile, model minus routed, in ps:
+Both levels' views were read back this way on the final databases of runs tile_10 and top_14, and the check passed.
+Through the top's Liberty, input hold reads 21.5 to 50.0 ps better than on the routed top at SS (13.6 to 30.8 ps at FF), and output setup up to 69.1 ps worse (40.4 ps at FF), so the chip should time the macro's ports for hold from the netlist, SPEF and SDC.
+The SDC gave the flow's worst slacks exactly in both modes at both corners, and the LEF and both Liberty files were identical to the views that the top was built with.
+The tile's Liberty against the routed tile, model minus routed, in ps (tile_10):
 
 .. list-table::
    :header-rows: 1
@@ -71,22 +71,21 @@ The Liberty against the routed tile, model minus routed, in ps:
      - setup at FF
      - hold at FF
    * - inputs (136)
-     - +8.9 to +17.5
-     - +16.7 to +21.1
-     - +6.6 to +12.0
-     - +8.1 to +10.4
+     - +2.5 to +3.2
+     - -0.3 to +0.3
+     - +1.9 to +2.3
+     - -0.9 to -0.7
    * - outputs (45)
-     - -36.5 to -34.4
-     - +8.1 to +25.8
-     - -19.2 to -18.0
-     - +5.7 to +15.1
+     - -18.0 to -15.3
+     - -15.6 to -12.9
+     - -10.1 to -8.7
+     - -8.1 to -6.5
 
-The model is optimistic on hold by up to 26 ps at SS, because ``write_timing_model`` takes every arc from the late analysis, with the late derate of 1.05, and gives each arc one table for setup and hold alike.
-An output whose fastest path is much shorter than its slowest therefore reads its hold through the model far better than it is.
-The top flow makes up for the first effect in its repair steps with an early derate of 0.905 on the tile's arcs.
+The tile's Liberty is measured on the routed tile with an early and a late table for each arc, so it errs on the safe side at its outputs.
+The top's comes from ``write_timing_model``, which takes every arc from the late analysis and gives each arc one table for setup and hold alike, so it is optimistic on input hold.
 A chip that times ``mvu_top`` by its Liberty should check hold at the macro's ports on the netlist and SPEF, or keep a margin there.
 The model also cannot hold ``rst_n``'s bound of one core period, which ignores clock latency, so the chip must constrain ``rst_n`` itself as an asynchronous input, as the hand-off SDC does.
-The same comparison of the top is written into ``handoff_check.rpt`` when the hand-off runs on the routed top.
+The same comparison of the top is written into ``handoff_check.rpt``.
 
 Outline and pins
 ----------------
@@ -117,7 +116,7 @@ Each list below runs from south to north, and the spine axis is at y = 115.83 um
 That makes 535 pins on the west edge (533 inputs and the two ready outputs), 399 on the east edge and 6 on the north edge.
 ``mvu_top_pins.tsv`` gives the position of each.
 Every port register is placed next to its pin.
-The top's floorplan check passed all 24 items on run top_10, pin sides, channels and the outline included.
+The top's floorplan check passed all 24 items on run top_14, pin sides, channels and the outline included.
 
 Supplies and power grid
 -----------------------
@@ -141,9 +140,9 @@ A chip that feeds the macro less densely must add its own drop to the figures be
      - run
    * - top
      - 1.5%
-     - 0.801% on VDD, 0.771% on VSS
-     - 181 mW at TT on the workload, each SRAM counted at 3.0 mW or more
-     - top_10
+     - 0.663% on VDD, 0.707% on VSS
+     - 181.3 mW at TT on the workload, each SRAM counted at 3.0 mW or more
+     - top_14
    * - tile
      - 0.5%
      - 0.249% on VDD, 0.285% on VSS
@@ -215,20 +214,20 @@ The Liberty carries that insertion, so a chip timed with it sees the right requi
      - value
      - run
    * - ``clk`` insertion at the port registers, mean and latest
-     - 657.6 ps, 701.1 ps (budget 400 ps)
-     - top_10
+     - 669.0 ps, 723.0 ps (budget 400 ps)
+     - top_14
    * - port registers' offset from the mean arrival (847 registers)
-     - -53.5 to +41.9 ps, limit 58.8 ps
-     - top_10
+     - -35.1 to +43.3 ps, limit 58.8 ps
+     - top_14
    * - largest port register offset at FF
-     - 49.2 ps
-     - top_10
+     - 37.1 ps
+     - top_14
    * - mean arrival and spread over all of the top's registers
-     - 659.2 ps, 202.7 ps
-     - top_10
+     - 679.7 ps, 152.6 ps
+     - top_14
    * - arrival at the 16 tile clock pins
-     - 433.6 to 516.7 ps
-     - top_10
+     - 442.9 to 530.3 ps
+     - top_14
    * - tile insertion, early and late (``min_clock_tree_path``, ``max_clock_tree_path`` of the SS view)
      - 167.8 ps, 210.6 ps
      - tile_09
@@ -262,7 +261,7 @@ A ring reset alone never disturbs the streams.
 Test
 ----
 
-Scan is full and multiplexed, in 140 chains of at most 500 flip-flops with 42,373 scan flip-flops in all (run top_10).
+Scan is full and multiplexed, in 140 chains of at most 500 flip-flops with 42,373 scan flip-flops in all (run top_14).
 Chains 0 to 127 each run through one tile chain, ``scan_in[i]`` reaching chain ``i mod 8`` of tile ``i / 8``, with a port register of the top at each end, so they hold 298 or 299 flip-flops.
 Chains 128 to 138 hold the top's own ``clk`` flip-flops, and chain 139 the ``ring_clk`` flip-flops.
 ``scan_in`` enters on the west edge and ``scan_out`` leaves on the east edge.
@@ -272,15 +271,15 @@ In test ``scan_mode`` is high, which bypasses both reset synchronizers, so ``rst
 A shift holds ``scan_en`` high, which also opens every clock gate, and runs ``clk`` at 10 ns. ``ring_clk`` must get the same waveform for chain 139.
 ``scan_en`` may change only while ``clk`` is stopped, and the next rising ``clk`` edge must come at least six ``clk`` periods after the change.
 A bit shifted into ``scan_in[i]`` leaves ``scan_out[i]`` after as many rising edges as the chain holds flip-flops, inverted when the chain inverts.
-On run top_10 every chain was traced on the routed netlist and all 140 shifted correctly together for 812 cycles at 10 ns, with all 881 clock gates' functional enables held closed.
+On run top_14 every chain was traced on the routed netlist and all 140 shifted correctly together for 812 cycles at 10 ns, with all 881 clock gates' functional enables held closed.
 Capture is neither simulated nor constrained with ``scan_mode`` high.
 In functional operation ``scan_en`` and ``scan_mode`` must be held low.
 
 Known limitations
 -----------------
 
-Flat timing across the hierarchy, with each tile's own netlist and SPEF, passes in both modes at SS and FF on run top_10 (hold at FF +0.6 ps, inside tile 1), while the sign-off times the tiles through their views.
-Each of these stands open in the sign-off's pending list, from run top_10:
+Flat timing across the hierarchy, with each tile's own netlist and SPEF, passes in both modes at SS and FF on run top_14 with every endpoint timed (hold at FF +1.3 ps, inside tile 4), while the sign-off times the tiles through their views.
+Each of these stands open in the sign-off's pending list, from run top_14:
 
 .. list-table::
    :header-rows: 1
@@ -288,14 +287,10 @@ Each of these stands open in the sign-off's pending list, from run top_10:
 
    * - item
      - state
-   * - clock slew
-     - 107.06 ps at TT against 60 ps on 47 of 4,437 clock pins, 40 of them on four ``ring_clk`` leaves that the global router laid largely on M2 and M3. With the leaf buffers moved to their registers, no clock pin exceeds 75 ps at SS on the global route (run top_11c), which has not yet been routed in detail
-   * - electrical
-     - one pin over the SDC's 320 ps slew at SS, ``place9928/Y`` at 325.9 ps
    * - DRC
-     - 544 M4.S.2 markers in the sampled windows, each between a signal pin and a supply bar of the kit's ``fakeram_256x64`` abstract, which the GDS carries as its LEF. A chip that uses the real SRAM layout in its place does not have them
+     - 562 M4.S.2 markers in the sampled windows, each between a signal pin and a supply bar of the kit's ``fakeram_256x64`` abstract, which the GDS carries as its LEF. A chip that uses the real SRAM layout in its place does not have them
    * - ``clk`` insertion
-     - 657.6 ps mean and 701.1 ps latest at the port registers against the 400 ps budget (design review R11)
+     - 669.0 ps mean and 723.0 ps latest at the port registers against the 400 ps budget (design review R11)
 
 The hand-off itself has these limits:
 

@@ -26,3 +26,4 @@ top_11d,mvu_top,"global route from top_11c's tree, the SRAM read gates delayed t
 top_12,mvu_top,"ECO round on the route (0 violations), stalled at 484 router violations; reroute unfinished",-134.8,-326.6,-,-3.7,0,484 router violations after the ECO,3609.4,24440,top_12.rst
 top_13,mvu_top,"ECO on top_12's route with the changed nets estimated, routed from the guides (0 violations), then a last ECO of 6 hold buffers routed in ECO mode; sign-off: electrical, clocks, lvs and ir pass, one hold endpoint at FF misses by 0.2 ps",19.6,0.0,-,-0.2,0,0 (router),3604.6,24324,top_13.rst
 tile_10,mvu_tile,GDS rebuilt on a new machine (SIGNOFF PASS),141.4,0.0,169.2,3.9,0,0,3170.3,26131,tile_10.rst
+top_14,mvu_top,"rebuilt from an empty build folder, ECO and last ECO routed to 0 violations; SIGNOFF OPEN with only drc open on its tool row, flat timing passing in both modes",17.2,0.0,169.2,4.3,0,0 (router),3708.5,25341,top_14.rst

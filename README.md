@@ -6,10 +6,10 @@ Each tile has four lanes, so the engine completes 64 fused BF16 multiply-adds in
 
 ![placed top](runs/top_place.png)
 
-The engine is **not signed off**. The tile is routed to GDS and its whole `signoff run` gives SIGNOFF PASS (tile_09, and again beside top_10 with its measured views).
-The top's latest whole `signoff run` is top_13's (runs/top_13.rst): SIGNOFF FAIL with 27 checks passing and slack failing on one hold endpoint at FF, `tiles[7].u_wgt_mem.rdata[17]` into `column_pre_data[232]`, which misses by 0.2 ps in both modes; setup (+19.6 ps), electrical limits, clock slew, LVS, routing and IR pass, and drc stays open on its tool row, the M4.S.2 markers inside the kit's SRAM abstract.
-The miss is what the last ECO's own route moved (a 3 ps margin against a 3.1 ps move); a next round was not run.
-top_10's run was SIGNOFF OPEN on an older flow, with slack passing and clock and pin slew open.
+The engine is **not signed off**. The tile is routed to GDS and its whole `signoff run` gives SIGNOFF PASS (tile_10, rebuilt on a new machine to the figures of tile_08 and tile_09).
+The top, rebuilt from an empty build folder in top_14 (runs/top_14.rst), gives SIGNOFF OPEN: 28 checks pass, slack among them (setup +17.2 ps at SS, hold +4.3 ps at FF), and only drc stays open, on its tool row, with every marker inside the kit's SRAM abstract (`make check-sram-markers` passes).
+Flat timing passes in both modes at both corners with every endpoint timed.
+The `clk` insertion at the port registers, 669.0 ps against 400 ps, stays pending (design review R11).
 
 ![routed top](runs/top_routed.png)
 
@@ -22,25 +22,25 @@ top_10's run was SIGNOFF OPEN on an older flow, with slack passing and clock and
 | coverage | 90% of lines and branches | 100% lines, 99.0% branches (top); 100%, 100% (tile) | CI, tile_08 |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 20 of 20; the survivor is equivalent (doc/mutants.rst) | `signoff run signoff/mvu_top.toml --only mutants` |
 | tile cells | about 25,000 at four lanes | 25,342 at synthesis, 26,131 routed | tile_08 |
-| top cells | about 14,000 | 13,429 of its own at synthesis, 24,324 routed | top_13 |
+| top cells | about 14,000 | 13,429 of its own at synthesis, 25,341 routed, 6,982 of them hold cells | top_14 |
 | tile outline | cell area / 0.62 at 1:1.4 | 59.616 x 84.240 um | tile_05 |
-| top outline | two rows of eight, channels at most 10 um | 576.288 x 231.660 um, 4.32 um channels | `make check-top-floorplan` on top_10, 24 of 24 |
+| top outline | two rows of eight, channels at most 10 um | 576.288 x 231.660 um, 4.32 um channels | `make check-top-floorplan` on top_14, 24 of 24 |
 | tile setup at SS, 5% OCV, 35 ps | slack at least 0 | +141.4 ps | tile_08 sign-off |
 | accumulate loop (own path group) | slack at least 0 in every tile | +169.2 ps in the tile | tile_08 |
 | tile hold at FF | slack at least 0 | +3.9 ps | tile_08 sign-off |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | tile_09; again in top_10's sign-off run |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | tile_09; again in tile_10 |
 | tile DRC and LVS | no class beyond a stock block's | 0 beyond 11,760 stock markers, LVS clean | tile_08 |
 | tile static IR drop | at most 0.5% | 0.285% (7.15 mW) | tile_08 |
-| top static IR drop | at most 1.5% | 0.66% on VDD, 0.71% on VSS; 181.2 mW at TT on the workload | top_13 sign-off |
+| top static IR drop | at most 1.5% | 0.66% on VDD, 0.71% on VSS; 181.3 mW at TT on the workload | top_14 sign-off |
 | file entry to adder | at most 20 um | 13.7 um | `make check-file-distance` on tile_08 |
-| top setup at SS | slack at least 0 | +19.6 ps (sign-off), passing in both modes at SS, TT and FF | top_13 sign-off |
-| top hold at FF | slack at least 0 | -0.2 ps (sign-off) at one endpoint in both modes, `tiles[7].u_wgt_mem.rdata[17]` into `column_pre_data[232]` | top_13 sign-off |
-| accumulate loop at the top, each tile its own group | slack at least 0 in every tile | +169.2 ps in all 16 tiles, flat at SS | `make top-analyses` on top_10 |
-| port register offset from the mean | at most 5% of the period (58.8 ps) | within 58.8 ps at SS, routed (PORT_CLOCK PASS) | `make port-clock` on top_13 |
-| `clk` insertion at the port registers, SS | at most 400 ps | 669.5 ps mean, 721.5 ps latest, routed (top_13); 532.0 ps at global route with the pin at the middle of the north edge (top_10's flow) | `make port-clock`; design review R11 |
-| top detailed route | no violation | 0 after the ECO's route from the guides | top_13 |
+| top setup at SS | slack at least 0 | +17.2 ps (sign-off), passing in both modes at SS, TT and FF | top_14 sign-off |
+| top hold at FF | slack at least 0 | +7.7 ps in `func`, +4.3 ps in `shift` (sign-off) | top_14 sign-off |
+| accumulate loop at the top, each tile its own group | slack at least 0 in every tile | +169.2 ps in all 16 tiles, flat at SS | `make top-analyses` and `make flat-timing` on top_14 |
+| port register offset from the mean | at most 5% of the period (58.8 ps) | within 58.8 ps at SS, routed (PORT_CLOCK PASS) | `make port-clock` on top_14 |
+| `clk` insertion at the port registers, SS | at most 400 ps | 669.0 ps mean, 723.0 ps latest, routed (top_14); 532.0 ps at global route with the pin at the middle of the north edge (top_10's flow) | `make port-clock`; design review R11 |
+| top detailed route | no violation | 0 after the last ECO's route | top_14 |
 | scan chains | at most 500 flops, every chain shifts | tile 8 chains of 296 or 297; top 140 chains, tile chains 298 or 299 | `scripts/scan_shift.sh` |
-| SLVT share | at most 35% at each level | 0.28% tile, 0.28% top | `scripts/check_vt_mix.tcl`, tile_08 and top_13 |
+| SLVT share | at most 35% at each level | 0.28% tile, 0.27% top | `scripts/check_vt_mix.tcl`, tile_10 and top_14 |
 
 Figures from OpenROAD's own reports are estimates until the sign-off command reads the routed layout.
 The SRAM has only a typical timing view, so every SRAM figure is an estimate.
@@ -54,28 +54,28 @@ A later RTL change needs a reason from a report, a review or a failing test.
 
 ## What is closed and what is open
 
-Closed: the specification, interface, reference model and RTL of both levels, the testbench with its 12 runs, coverage and mutants, the tile, which is signed off, and at the top setup, routing, LVS, IR, electrical limits, clock slew (top_13's sign-off), the port register offsets and the scan chains.
+Closed: the specification, interface, reference model and RTL of both levels, the testbench with its 12 runs, coverage and mutants, the tile, which is signed off, and at the top every check of the sign-off command but drc (top_14: setup, hold, electrical limits, clock slew, LVS, routing, IR), flat timing in both modes, the port register offsets and the scan chains.
 
 Open:
-- hold at FF: one endpoint misses by 0.2 ps in both modes in top_13's sign-off. Hold falls from global route to route by a median of 40 to 61 ps on the read data of columns 6 and 7, because the main tree comes out lighter routed than estimated and those columns' tile clock branches slower (design review C12, `make top-hold-correlation`); the ECO repairs on the route's extraction, its route from the guides left one endpoint at -3.3 ps, and the last ECO (`make top-last-eco`, 6 hold buffers to a 3 ps margin) mended it but moved another path to -0.2 ps;
-- the ECO's time: its repairs are now right for setup (C11), but a round routes the whole top again, about 96 minutes on 12 threads (top_13); the router's ECO mode stalled at 484 violations in top_12, and holding the untouched nets as special wiring was no faster on a tile test (runs/top_13.rst);
-- drc, a tool row: the sign-off run draws the kit's `fakeram_256x64`, which has no GDS, from its LEF into every deck window, and the abstract's own signal pins stand 24 nm from its supply bars, so the deck gives M4.S.2 markers that no stream of ours can remove (an empty SRAM cell still gave 644, top_12); `make check-sram-markers` stands in and passes only when every marker is a gap inside one SRAM's abstract, and passed on top_13's whole run, 562 markers (design review C9);
-- the 400 ps insertion budget at the top's port registers: 669.5 ps mean routed with the west pin (top_13; 657.6 ps on top_10), and 532.0 ps at global route in a second attempt with the pin at the middle of the north edge (design review R11);
+- the hold cells: the top holds 6,982 hold cells among its 25,341 (top_14). Hold falls from global route to route by a median of 40 to 61 ps on the read data of columns 6 and 7, because the main tree comes out lighter routed than estimated and those columns' tile clock branches slower (design review C12), so the ECO repairs on the route's extraction; its 15 ps margin took about 1,000 more cells than top_13's 10 ps and still left one endpoint at -3.2 ps after its route from the guides, which the last ECO mended (design review C13);
+- the ECO's time: a round routes the whole top again from the guides, 39 minutes on 12 threads with the machine to itself (top_14); the router's ECO mode stalled at 484 violations in top_12, and holding the untouched nets as special wiring was no faster on a tile test (runs/top_13.rst);
+- drc, a tool row: the sign-off run draws the kit's `fakeram_256x64`, which has no GDS, from its LEF into every deck window, and the abstract's own signal pins stand 24 nm from its supply bars, so the deck gives M4.S.2 markers that no stream of ours can remove (an empty SRAM cell still gave 644, top_12); `make check-sram-markers` stands in and passes only when every marker is a gap inside one SRAM's abstract, and passed on top_14's whole run, 562 markers (design review C9);
+- the 400 ps insertion budget at the top's port registers: 669.0 ps mean routed with the west pin (top_14; 657.6 ps on top_10), and 532.0 ps at global route in a second attempt with the pin at the middle of the north edge; a third attempt of another kind was not made (design review R11).
 
 Own checks that stand where the sign-off command does not judge, each a make target: `check-scan-shift-tile`, `check-scan-shift-top`, `check-four-state`, `check-vt-mix-tile`, `check-vt-mix-top`, `check-floorplan`, `check-top-floorplan`, `check-file-distance`, `flat-timing` (with the accumulate loop of every tile), `port-clock` `check-sram-power` and `check-sram-markers`.
 Flat timing times every flop in both modes. The kit's clock gates give their open-gate arc a falling edge only, so once case analysis holds a gate open in shift, OpenSTA passes no rising edge to the flops behind it; the check reads a copy of the kit's sequential Liberty in which that arc also rises (`scripts/icg_liberty.py`), and it fails on any gate without a rising edge and any register without a timed data pin. Nets that cross a tile port are timed on the two levels' SPEFs joined at the pin (`scripts/spef_stitch.py`).
 
 ## Known risks
 
-Each figure is from `make top-analyses` on top_10's final databases (runs/top_10.rst).
+Each figure is from `make top-analyses` on top_14's final databases (runs/top_14.rst).
 
 | risk | figure |
 |---|---|
 | accumulate loop, its own path group in each tile, SS | +169.2 ps in all 16 tiles; the worst path is L2 to L3 through normalization |
 | file read ports in the densest lane | 66% placement density (densest bin 91%), global-route usage up to 95%, no gcell over capacity; entry to adder 13.7 um |
-| SRAM read data into each tile | setup at least +588.4 ps at SS, hold at least +8.4 ps at FF, all 16 columns |
-| activation broadcast into each tile | setup at least +226.4 ps, hold at least +20.5 ps; clock skew -126.7 to -36.1 ps at SS and +12.0 to +119.6 ps at FF |
-| power at TT, activity 0.1 on every data pin | 186.4 mW: tiles 129.6, SRAMs 41.2 (51.4 with sign-off's adder), top clock tree 6.8, top logic 8.7 |
+| SRAM read data into each tile | setup at least +599.9 ps at SS, hold at least +7.8 ps at FF (tile 7), all 16 columns |
+| activation broadcast into each tile | setup at least +193.4 ps, hold at least +94.4 ps; clock skew -202.0 to -123.8 ps at SS and -67.6 to +90.8 ps at FF |
+| power at TT, activity 0.1 on every data pin | 186.6 mW: tiles 129.6, SRAMs 41.2 (51.4 with sign-off's adder), top clock tree 7.0, top logic 8.8 |
 
 ## Building and testing
 
