@@ -297,23 +297,6 @@ foreach lead [tile_leads $targets] {
 source $::env(FLOW_DIR)/top_port_registers.tcl
 set port_cells [port_registers]
 
-# The clock gate above a net, or the clk port's net when there is none.
-proc gate_root {net} {
-    for {set depth 0} {$depth < 40} {incr depth} {
-        set driver [port_clock_driver $net]
-        if {$driver eq "NULL" || [string match ICG* [[$driver getMaster] getName]]} {
-            return [expr {$driver eq "NULL" ? "clk" : [$driver getName]}]
-        }
-        set input NULL
-        foreach iterm [$driver getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input [$iterm getNet] }
-        }
-        if {$input eq "NULL"} { return "" }
-        set net $input
-    }
-    return ""
-}
-
 # Two passes, because the first pass moves the mean and loads the leaves.
 for {set pass 1} {$pass <= 2} {incr pass} {
     lassign [::clock_arrival::measure clk] name register_pins means
@@ -337,7 +320,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
         set net [$block findNet $name]
         set driver [port_clock_driver $net]
         if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
-        dict set leaves $name [list [expr {$total / [dict get $leaf_count $name]}] [gate_root $net] $driver]
+        dict set leaves $name [list [expr {$total / [dict get $leaf_count $name]}] [port_clock_root $net] $driver]
     }
 
     # A leaf takes only a few more registers, because each one it takes makes it
