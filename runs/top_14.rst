@@ -60,8 +60,15 @@ top_13's ECO, with a 10 ps margin, read +10.0 ps at FF in its session and -3.3 p
 This one, with 15 ps, read +15.0 ps and -3.2 ps, with 1,191, so about 1,000 more cells for the same result.
 The worst endpoint is again tile 7's read data into its tile, ``tiles[7].u_wgt_mem.rdata[22]`` through one ``HB4xp67``.
 Its clock arrivals barely moved in the route from the guides (the tile's clock pin 380.0 ps before and 380.9 ps after at FF), so the loss lies on the data side.
-The loss grows with the buffering, 13.3 ps at 10 ps of margin and 18.2 ps at 15, so the likely cause is the placement estimate of the hold cells' own nets, which the ECO uses until they are routed and which reads heavier than the extraction (C12 found a median of 0.79 of the global route's estimate over all nets).
-The estimate was not compared with the extraction net by net in this run.
+The loss grew with the buffering, 13.3 ps at 10 ps of margin and 18.2 ps at 15, which first pointed at the placement estimate of the hold cells' own nets, the parasitics that the ECO reads for them until they are routed.
+A scratch session then compared that estimate with the route's extraction on this run's ECO database, for all 4,259 nets on the ECO's new hold cells (``report_net`` after ``estimate_parasitics -placement``, then after ``read_spef`` of ``6_1_eco_1.spef``; the script was not kept). Summed from its output::
+
+    nets 4259, wire capacitance estimated 4002.6 fF, extracted 3875.5 fF (0.968 of the estimate)
+    extracted over estimated, per net: median 0.954, quartiles 0.823 and 1.089
+    lighter routed 2526, heavier 1729
+
+A 3 to 5% lighter wire on nets of about 0.4 fF does not explain 18 ps, so the estimate is no systematic cause; the nets of the one path were not compared apart.
+The route from the guides reroutes every signal net, the path's own nets among them, and the loss was not traced further in this run.
 The last ECO then repairs the few endpoints that remain, and its route moved nothing past its margin.
 The ECO margin stays at 15 ps in the flow so that the committed files rebuild this database; lowering it again would save about 1,000 cells.
 
@@ -147,5 +154,5 @@ What was not run
 ----------------
 
 - ``make signoff`` from a clean checkout: the stages ran as separate make targets on one build folder, the tile's at commit ``51c3dbd`` and the top's from ``25e7003`` on, whose later commits before the sign-off changed only check, hand-off and record files.
-- A comparison of the ECO's placement estimate with the extraction, net by net, for the hold cells' nets (C13).
+- A trace of the 18.2 ps loss on tile 7's read data through the route from the guides, net by net along the path (C13).
 - A third attempt at the 400 ps insertion budget (R11).
