@@ -145,7 +145,7 @@ These cases were found while closing the top, each in a run's reports, and were 
      - none at global route, where a flat margin would buffer every column for the loss of two; the ECO repairs on the route's own extraction (C11), and a last ECO repairs what its route from the guides moves (top_13: one endpoint at -3.3 ps at FF, tile 7)
      - ``make top-hold-correlation`` on top_12 (runs/top_13.rst)
    * - C13
-     - after the ECO's route from the guides the worst endpoint, tile 7's read data into its tile, lost 13.3 ps at a 10 ps hold margin (top_13) and 18.2 ps at 15 ps (top_14), while that tile's clock pin moved by under 1 ps; the wider margin took about 1,000 more hold cells and ended at -3.2 ps as before. The placement estimate of the new hold cells' nets is not the cause: their extracted wire capacitance is 0.968 of it over 4,259 nets
+     - after the ECO's route from the guides the worst endpoint, tile 7's read data into its tile, lost 13.3 ps at a 10 ps hold margin (top_13) and 18.2 ps at 15 ps (top_14), while that tile's clock pin moved by under 1 ps; the wider margin took about 1,000 more hold cells and ended at -3.2 ps as before. Over the ECO's 4,259 hold-cell nets the placement estimate is close (extracted wire capacitance 0.968 of it), but on that path it reads the read register's and the hold cell's short output nets 1.8 to 1.9 fF heavier than routed, and the data 13.4 ps later, which the session counted as hold margin
      - minor
-     - a last ECO (``make top-last-eco``) repairs what the route leaves to a 10 ps margin and routes only its touched nets, every other wire kept; top_13's at 3 ps let its own route move a neighbour 3.1 ps past zero. The loss itself was not traced along the path
+     - a last ECO (``make top-last-eco``) repairs what the route leaves to a 10 ps margin and routes only its touched nets, every other wire kept; top_13's at 3 ps let its own route move a neighbour 3.1 ps past zero. A correction of the estimate for short nets was not tried
      - top_14: 37 hold cells, 73 nets routed in 24 minutes, hold +7.7 ps at FF in its extraction and +4.3 ps in sign-off (``shift``); SIGNOFF OPEN with slack passing

@@ -60,15 +60,28 @@ top_13's ECO, with a 10 ps margin, read +10.0 ps at FF in its session and -3.3 p
 This one, with 15 ps, read +15.0 ps and -3.2 ps, with 1,191, so about 1,000 more cells for the same result.
 The worst endpoint is again tile 7's read data into its tile, ``tiles[7].u_wgt_mem.rdata[22]`` through one ``HB4xp67``.
 Its clock arrivals barely moved in the route from the guides (the tile's clock pin 380.0 ps before and 380.9 ps after at FF), so the loss lies on the data side.
-The loss grew with the buffering, 13.3 ps at 10 ps of margin and 18.2 ps at 15, which first pointed at the placement estimate of the hold cells' own nets, the parasitics that the ECO reads for them until they are routed.
-A scratch session then compared that estimate with the route's extraction on this run's ECO database, for all 4,259 nets on the ECO's new hold cells (``report_net`` after ``estimate_parasitics -placement``, then after ``read_spef`` of ``6_1_eco_1.spef``; the script was not kept). Summed from its output::
+The loss grew with the buffering, at least 13.3 ps at 10 ps of margin and at least 18.2 ps at 15 (the session's worst slack less the routed one), which first pointed at the placement estimate of the hold cells' own nets, the parasitics that the ECO reads for them until they are routed.
+A scratch session then compared that estimate with the route's extraction on this run's ECO database, for all 4,259 nets on the ECO's new hold cells (``report_net`` after ``estimate_parasitics -placement``, then after ``read_spef`` of ``6_1_eco_1.spef``; the scratch scripts were not kept). Summed from its output::
 
     nets 4259, wire capacitance estimated 4002.6 fF, extracted 3875.5 fF (0.968 of the estimate)
     extracted over estimated, per net: median 0.954, quartiles 0.823 and 1.089
     lighter routed 2526, heavier 1729
 
-A 3 to 5% lighter wire on nets of about 0.4 fF does not explain 18 ps, so the estimate is no systematic cause; the nets of the one path were not compared apart.
-The route from the guides reroutes every signal net, the path's own nets among them, and the loss was not traced further in this run.
+Over all these nets the estimate is close, but not on the worst path.
+A second scratch session timed that path, ``tiles[7].u_wgt_mem.rdata[22]`` into tile 7 at FF, on the same database with every net on the placement estimate and then on the extraction::
+
+    net, total capacitance at FF (fF)        estimate  extraction
+    rdata[22] QN to hold16924/A                  5.18        3.35
+    hold16924/Y to _10044_/A                     4.25        2.37
+    _10044_/Y to tiles[7].u_tile/wt_data[22]     4.12        3.79
+    data arrival (ps)                          506.16      492.81
+
+On the estimate the data arrives 13.4 ps later, most of it on the two short nets beside the read register and its hold cell, whose estimate is 1.8 to 1.9 fF heavier than their routed wire.
+In the ECO's session these nets, which the repair had split, were on that estimate, while the clock nets kept the route's extraction, so the session read the path about 13 ps safer than the route gave it.
+This accounts for most of the 18.2 ps loss; the rest was not traced.
+The more hold cells a margin asks for, the more such short nets the session overrates, which fits the loss growing with the margin.
+Scaling the estimate for short nets, or a margin set from this figure, was not tried.
+
 The last ECO then repairs the few endpoints that remain, and its route moved nothing past its margin.
 The ECO margin stays at 15 ps in the flow so that the committed files rebuild this database; lowering it again would save about 1,000 cells.
 
@@ -154,5 +167,5 @@ What was not run
 ----------------
 
 - ``make signoff`` from a clean checkout: the stages ran as separate make targets on one build folder, the tile's at commit ``51c3dbd`` and the top's from ``25e7003`` on, whose later commits before the sign-off changed only check, hand-off and record files.
-- A trace of the 18.2 ps loss on tile 7's read data through the route from the guides, net by net along the path (C13).
+- A trace of the rest of the 18.2 ps loss on tile 7's read data, and a correction of the ECO's estimate for short nets (C13).
 - A third attempt at the 400 ps insertion budget (R11).

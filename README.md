@@ -57,7 +57,7 @@ A later RTL change needs a reason from a report, a review or a failing test.
 Closed: the specification, interface, reference model and RTL of both levels, the testbench with its 12 runs, coverage and mutants, the tile, which is signed off, and at the top every check of the sign-off command but drc (top_14: setup, hold, electrical limits, clock slew, LVS, routing, IR), flat timing in both modes, the port register offsets and the scan chains.
 
 Open:
-- the hold cells: the top holds 6,982 hold cells among its 25,341 (top_14). Hold falls from global route to route by a median of 40 to 61 ps on the read data of columns 6 and 7, because the main tree comes out lighter routed than estimated and those columns' tile clock branches slower (design review C12), so the ECO repairs on the route's extraction; its 15 ps margin took about 1,000 more cells than top_13's 10 ps and still left one endpoint at -3.2 ps after its route from the guides, which the last ECO mended; the cause of that 18 ps loss was not found (the hold cells' estimated nets read within 4% of their extraction, design review C13);
+- the hold cells: the top holds 6,982 hold cells among its 25,341 (top_14). Hold falls from global route to route by a median of 40 to 61 ps on the read data of columns 6 and 7, because the main tree comes out lighter routed than estimated and those columns' tile clock branches slower (design review C12), so the ECO repairs on the route's extraction; its 15 ps margin took about 1,000 more cells than top_13's 10 ps and still left one endpoint at -3.2 ps after its route from the guides, which the last ECO mended; 13.4 ps of that 18.2 ps loss comes from the placement estimate, which the ECO reads for the nets it splits and which rates the short nets beside the read register and its hold cell about 1.8 fF heavier than routed (design review C13);
 - the ECO's time: a round routes the whole top again from the guides, 39 minutes on 12 threads with the machine to itself (top_14); the router's ECO mode stalled at 484 violations in top_12, and holding the untouched nets as special wiring was no faster on a tile test (runs/top_13.rst);
 - drc, a tool row: the sign-off run draws the kit's `fakeram_256x64`, which has no GDS, from its LEF into every deck window, and the abstract's own signal pins stand 24 nm from its supply bars, so the deck gives M4.S.2 markers that no stream of ours can remove (an empty SRAM cell still gave 644, top_12); `make check-sram-markers` stands in and passes only when every marker is a gap inside one SRAM's abstract, and passed on top_14's whole run, 562 markers (design review C9);
 - the 400 ps insertion budget at the top's port registers: 669.0 ps mean routed with the west pin (top_14; 657.6 ps on top_10), and 532.0 ps at global route in a second attempt with the pin at the middle of the north edge; a third attempt of another kind was not made (design review R11).
