@@ -234,7 +234,8 @@ The Liberty carries that insertion, so a chip timed with it sees the right requi
 
 The insertion is well over its budget of 400 ps, because the ``clk`` pin is on the west edge and the tiles, whose own insertion is 210.6 ps, must be clocked early enough for their registers to meet the top's.
 A chip with a tree that cannot start the macro's clock about 0.7 ns ahead of its own registers must take the difference from the budgets.
-A second layout with the ``clk`` pin at the middle of the north edge reached 532.0 ps at global route (top_10, design review R11), and is not the one handed over.
+Two other layouts were judged at global route and are not the one handed over (runs/top_15.rst, design review R11): the ``clk`` pin at the middle of the north edge reached 539.2 ps (top_15c; 532.0 ps in top_10), and SLVT clock cells in both levels' trees 683.5 ps with the west pin and 554.4 ps with the north pin (top_15b, top_15e).
+The budget is out of reach while the port registers must stay within 58.8 ps of the mean over the top's registers and those are balanced to the tiles' flops: the insertion is then at least the farthest tile's branch plus the tile's own insertion.
 
 Ring clock and crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -290,7 +291,7 @@ Each of these stands open in the sign-off's pending list, from run top_14:
    * - DRC
      - 562 M4.S.2 markers in the sampled windows, each between a signal pin and a supply bar of the kit's ``fakeram_256x64`` abstract, which the GDS carries as its LEF. A chip that uses the real SRAM layout in its place does not have them
    * - ``clk`` insertion
-     - 669.0 ps mean and 723.0 ps latest at the port registers against the 400 ps budget (design review R11)
+     - 669.0 ps mean and 723.0 ps latest at the port registers against the 400 ps budget; three attempts missed, the best 539.2 ps at global route with the pin at the middle of the north edge (top_15c, design review R11)
 
 The hand-off itself has these limits:
 

@@ -27,3 +27,9 @@ top_12,mvu_top,"ECO round on the route (0 violations), stalled at 484 router vio
 top_13,mvu_top,"ECO on top_12's route with the changed nets estimated, routed from the guides (0 violations), then a last ECO of 6 hold buffers routed in ECO mode; sign-off: electrical, clocks, lvs and ir pass, one hold endpoint at FF misses by 0.2 ps",19.6,0.0,-,-0.2,0,0 (router),3604.6,24324,top_13.rst
 tile_10,mvu_tile,GDS rebuilt on a new machine (SIGNOFF PASS),141.4,0.0,169.2,3.9,0,0,3170.3,26131,tile_10.rst
 top_14,mvu_top,"rebuilt from an empty build folder, ECO and last ECO routed to 0 violations; SIGNOFF OPEN with only drc open on its tool row, flat timing passing in both modes",17.2,0.0,169.2,4.3,0,0 (router),3708.5,25341,top_14.rst
+tile_11,mvu_tile,"GDS and views with an SLVT clock tree, insertion 184.2 ps in the SS view (third attempt at the clk insertion); not signed off",135.6,0.0,170.4,6.7,0,0,3166.9,26082,top_15.rst
+top_15a,mvu_top,"global route, west pin, SLVT top tree; port registers at 706.1 ps",-37.9,-77.0,-,-19.2,0,not routed,3495.1,23327,top_15.rst
+top_15b,mvu_top,"global route, west pin, SLVT top tree and tile_11's views; port registers at 683.5 ps",-38.6,-379.1,-,-1.6,0,not routed,3463.6,23090,top_15.rst
+top_15c,mvu_top,"global route, pin at the middle of the north edge, LVT; port registers at 539.2 ps",5.2,0.0,-,-1.4,0,not routed,3455.7,23026,top_15.rst
+top_15d,mvu_top,"global route, north pin, SLVT top tree; port registers at 593.7 ps",2.8,0.0,-,8.0,0,not routed,3388.7,22335,top_15.rst
+top_15e,mvu_top,"global route, north pin, SLVT top tree and tile_11's views; port registers at 554.4 ps",-25.8,-58.3,-,-4.9,0,not routed,3397.1,22409,top_15.rst

@@ -37,7 +37,7 @@ The `clk` insertion at the port registers, 669.0 ps against 400 ps, stays pendin
 | top hold at FF | slack at least 0 | +7.7 ps in `func`, +4.3 ps in `shift` (sign-off) | top_14 sign-off |
 | accumulate loop at the top, each tile its own group | slack at least 0 in every tile | +169.2 ps in all 16 tiles, flat at SS | `make top-analyses` and `make flat-timing` on top_14 |
 | port register offset from the mean | at most 5% of the period (58.8 ps) | within 58.8 ps at SS, routed (PORT_CLOCK PASS) | `make port-clock` on top_14 |
-| `clk` insertion at the port registers, SS | at most 400 ps | 669.0 ps mean, 723.0 ps latest, routed (top_14); 532.0 ps at global route with the pin at the middle of the north edge (top_10's flow) | `make port-clock`; design review R11 |
+| `clk` insertion at the port registers, SS | at most 400 ps | 669.0 ps mean, 723.0 ps latest, routed (top_14); best of three attempts 539.2 ps at global route, with the pin at the middle of the north edge (top_15c) | `make port-clock`; design review R11; runs/top_15.rst |
 | top detailed route | no violation | 0 after the last ECO's route | top_14 |
 | scan chains | at most 500 flops, every chain shifts | tile 8 chains of 296 or 297; top 140 chains, tile chains 298 or 299 | `scripts/scan_shift.sh` |
 | SLVT share | at most 35% at each level | 0.28% tile, 0.27% top | `scripts/check_vt_mix.tcl`, tile_10 and top_14 |
@@ -60,7 +60,7 @@ Open:
 - the hold cells: the top holds 6,982 hold cells among its 25,341 (top_14). Hold falls from global route to route by a median of 40 to 61 ps on the read data of columns 6 and 7, because the main tree comes out lighter routed than estimated and those columns' tile clock branches slower (design review C12), so the ECO repairs on the route's extraction; its 15 ps margin took about 1,000 more cells than top_13's 10 ps and still left one endpoint at -3.2 ps after its route from the guides, which the last ECO mended; 13.4 ps of that 18.2 ps loss comes from the placement estimate, which the ECO reads for the nets it splits and which rates the short nets beside the read register and its hold cell about 1.8 fF heavier than routed (design review C13);
 - the ECO's time: a round routes the whole top again from the guides, 39 minutes on 12 threads with the machine to itself (top_14); the router's ECO mode stalled at 484 violations in top_12, and holding the untouched nets as special wiring was no faster on a tile test (runs/top_13.rst);
 - drc, a tool row: the sign-off run draws the kit's `fakeram_256x64`, which has no GDS, from its LEF into every deck window, and the abstract's own signal pins stand 24 nm from its supply bars, so the deck gives M4.S.2 markers that no stream of ours can remove (an empty SRAM cell still gave 644, top_12); `make check-sram-markers` stands in and passes only when every marker is a gap inside one SRAM's abstract, and passed on top_14's whole run, 562 markers (design review C9);
-- the 400 ps insertion budget at the top's port registers: 669.0 ps mean routed with the west pin (top_14; 657.6 ps on top_10), and 532.0 ps at global route in a second attempt with the pin at the middle of the north edge; a third attempt of another kind was not made (design review R11).
+- the 400 ps insertion budget at the top's port registers, which three attempts of different kinds missed: the west pin, 669.0 ps mean routed (top_14); the pin at the middle of the north edge, 539.2 ps at global route (top_15c; 532.0 ps in top_10's flow); and SLVT clock cells in both levels' trees, which took the tile's insertion from 210.6 to 184.2 ps (tile_11) and the port registers to 683.5 ps (west) and 554.4 ps (north) at global route (top_15b, top_15e). Sign-off holds the port registers within 58.8 ps of the mean over the top's registers, which the tree balances to the tiles' flops, so the insertion is at least the farthest tile branch (285 to 556 um at 0.5 to 0.8 ps/um at SS) plus the tile's own insertion (runs/top_15.rst, design review R11).
 
 Own checks that stand where the sign-off command does not judge, each a make target: `check-scan-shift-tile`, `check-scan-shift-top`, `check-four-state`, `check-vt-mix-tile`, `check-vt-mix-top`, `check-floorplan`, `check-top-floorplan`, `check-file-distance`, `flat-timing` (with the accumulate loop of every tile), `port-clock` `check-sram-power` and `check-sram-markers`.
 Flat timing times every flop in both modes. The kit's clock gates give their open-gate arc a falling edge only, so once case analysis holds a gate open in shift, OpenSTA passes no rising edge to the flops behind it; the check reads a copy of the kit's sequential Liberty in which that arc also rises (`scripts/icg_liberty.py`), and it fails on any gate without a rising edge and any register without a timed data pin. Nets that cross a tile port are timed on the two levels' SPEFs joined at the pin (`scripts/spef_stitch.py`).
