@@ -5,7 +5,8 @@ Shoreline-MVU is handed over as one hard macro, ``mvu_top``, of 576.288 x 231.66
 It contains 16 copies of the hardened tile ``mvu_tile`` in two mirrored rows of eight and 17 ``fakeram_256x64`` SRAMs in a spine between the rows.
 The chip sees only ``mvu_top``. Ports, formats and behaviour are in the interface document (Shoreline-MVU interface).
 
-The macro is not signed off. The tile is (runs tile_08 to tile_10), and the top's latest whole sign-off run (top_14) passes every check but drc, which stays open on the SRAM abstract's spacing markers, a fault of the sign-off command's treatment of the kit's SRAM abstract.
+This is release 1.0 (commit ``2888f0c``, Shoreline-MVU 1.0 release notes), whose clean-checkout build (tile_12, top_16) reproduced tile_10's and top_14's layouts and figures, so the figures here name those runs.
+The macro is not signed off. The tile is (runs tile_08 to tile_10, and tile_12), and the top's whole sign-off run (top_14, again in top_16) passes every check but drc, which stays open on the SRAM abstract's spacing markers, a fault of the sign-off command's treatment of the kit's SRAM abstract.
 Its open items are listed at the end of this document, and every figure here names the run that produced it.
 
 Hand-off views

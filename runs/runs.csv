@@ -33,3 +33,5 @@ top_15b,mvu_top,"global route, west pin, SLVT top tree and tile_11's views; port
 top_15c,mvu_top,"global route, pin at the middle of the north edge, LVT; port registers at 539.2 ps",5.2,0.0,-,-1.4,0,not routed,3455.7,23026,top_15.rst
 top_15d,mvu_top,"global route, north pin, SLVT top tree; port registers at 593.7 ps",2.8,0.0,-,8.0,0,not routed,3388.7,22335,top_15.rst
 top_15e,mvu_top,"global route, north pin, SLVT top tree and tile_11's views; port registers at 554.4 ps",-25.8,-58.3,-,-4.9,0,not routed,3397.1,22409,top_15.rst
+tile_12,mvu_tile,"release 1.0: make signoff on a clean checkout of commit 2888f0c, GDS and views byte for byte tile_10's (SIGNOFF PASS, also with --release)",141.4,0.0,169.2,3.9,0,0,3170.3,26131,release_1.0.rst
+top_16,mvu_top,"release 1.0: make signoff on a clean checkout of commit 2888f0c, DEF and netlist byte for byte top_14's; SIGNOFF OPEN with only drc open on its tool row, every own check passing; make handoff read back",17.2,0.0,169.2,4.3,0,0 (router),3708.5,25341,release_1.0.rst

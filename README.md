@@ -9,7 +9,8 @@ Each tile has four lanes, so the engine completes 64 fused BF16 multiply-adds in
 The engine is **not signed off**. The tile is routed to GDS and its whole `signoff run` gives SIGNOFF PASS (tile_10, rebuilt on a new machine to the figures of tile_08 and tile_09).
 The top, rebuilt from an empty build folder in top_14 (runs/top_14.rst), gives SIGNOFF OPEN: 28 checks pass, slack among them (setup +17.2 ps at SS, hold +4.3 ps at FF), and only drc stays open, on its tool row, with every marker inside the kit's SRAM abstract (`make check-sram-markers` passes).
 Flat timing passes in both modes at both corners with every endpoint timed.
-The `clk` insertion at the port registers, 669.0 ps against 400 ps, stays pending (design review R11).
+The `clk` insertion at the port registers, 669.0 ps against 400 ps, stays pending after three attempts of different kinds (design review R11, runs/top_15.rst).
+Release 1.0 is commit `2888f0c`: `make signoff` on a clean checkout rebuilt both levels in tile_12 and top_16 to tile_10's and top_14's layouts and sign-off figures, and `make handoff` wrote and read back the views (doc/release_1.0.rst, runs/release_1.0.rst).
 
 ![routed top](runs/top_routed.png)
 
@@ -28,7 +29,7 @@ The `clk` insertion at the port registers, 669.0 ps against 400 ps, stays pendin
 | tile setup at SS, 5% OCV, 35 ps | slack at least 0 | +141.4 ps | tile_08 sign-off |
 | accumulate loop (own path group) | slack at least 0 in every tile | +169.2 ps in the tile | tile_08 |
 | tile hold at FF | slack at least 0 | +3.9 ps | tile_08 sign-off |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | tile_09; again in tile_10 |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | tile_09; again in tile_10 and tile_12 (release 1.0) |
 | tile DRC and LVS | no class beyond a stock block's | 0 beyond 11,760 stock markers, LVS clean | tile_08 |
 | tile static IR drop | at most 0.5% | 0.285% (7.15 mW) | tile_08 |
 | top static IR drop | at most 1.5% | 0.66% on VDD, 0.71% on VSS; 181.3 mW at TT on the workload | top_14 sign-off |
@@ -54,7 +55,7 @@ A later RTL change needs a reason from a report, a review or a failing test.
 
 ## What is closed and what is open
 
-Closed: the specification, interface, reference model and RTL of both levels, the testbench with its 12 runs, coverage and mutants, the tile, which is signed off, and at the top every check of the sign-off command but drc (top_14: setup, hold, electrical limits, clock slew, LVS, routing, IR), flat timing in both modes, the port register offsets and the scan chains.
+Closed: release 1.0 (commit `2888f0c`, rebuilt and checked from a clean checkout in tile_12 and top_16), the specification, interface, reference model and RTL of both levels, the testbench with its 12 runs, coverage and mutants, the tile, which is signed off, and at the top every check of the sign-off command but drc (top_14: setup, hold, electrical limits, clock slew, LVS, routing, IR), flat timing in both modes, the port register offsets and the scan chains.
 
 Open:
 - the hold cells: the top holds 6,982 hold cells among its 25,341 (top_14). Hold falls from global route to route by a median of 40 to 61 ps on the read data of columns 6 and 7, because the main tree comes out lighter routed than estimated and those columns' tile clock branches slower (design review C12), so the ECO repairs on the route's extraction; its 15 ps margin took about 1,000 more cells than top_13's 10 ps and still left one endpoint at -3.2 ps after its route from the guides, which the last ECO mended; 13.4 ps of that 18.2 ps loss comes from the placement estimate, which the ECO reads for the nets it splits and which rates the short nets beside the read register and its hold cell about 1.8 fF heavier than routed (design review C13);
