@@ -68,7 +68,7 @@ Rows R10 and R11 come from a second reading of the plan. Their cases were worked
      - ``act_ready`` must leave the macro within 1,176 - 35 - 590 = 551 ps of the clock edge at the ``clk`` pin; clock-to-output, the reset gate and the pin buffer take about 150 ps at SS, which leaves about 400 ps of clock insertion, while a tree balanced to the farthest tile's flops needs 420 to 480 ps
      - serious
      - port budgets count from the mean clock arrival at the port registers, and the integration notes give the macro's insertion delay so that the chip's tree starts the macro's clock early by that much; the port registers sit next to their pins on an early branch that is balanced on its own, and the specification gives an insertion budget at SS
-     - sign-off timing (port budgets from the mean arrival, skew at the port registers); insertion against its budget after the top's clock tree. The first tree (run top_04) gave 573.3 ps at the port registers, and the tree with tile branches off the register tree gave 742.8 ps at global route (run top_07), so the case still holds and stays open. Routed, the insertion at the port registers is 690.8 ps in top_08 and 673.0 ps before the ECO in top_09, against the 400 ps budget. A second attempt put the ``clk`` pin at the middle of the north edge, over the channel between the two middle tiles of the north row, so that the farthest tile branch fell from 556 to 285 um; it gave 487.4 ps at the tree and 532.0 ps at global route, against 646.6 and 705.1 ps with the west pin in the same flow (top_10). The register tree's own latency then limits it. A third attempt made the clock cells faster in both levels' trees (SLVT buffers): the tile's insertion fell from 210.6 to 184.2 ps (tile_11), and at global route the port registers came to 683.5 ps with the west pin and 554.4 ps with the north pin, against 728.7 and 539.2 ps with LVT cells in today's flow (top_15a to top_15e). All three miss: sign-off holds the port registers within 58.8 ps of the mean over the top's registers, which the tree balances to the tiles' flops, so the insertion is at least the farthest tile branch (285 to 556 um at 0.5 to 0.8 ps/um at SS) plus the tile's own insertion, or the register tree's latency to the port registers on the far edges. The case stays open in ``signoff/pending`` with the best figure, 539.2 ps at global route with the north pin (runs/top_15.rst)
+     - sign-off timing (port budgets from the mean arrival, skew at the port registers); insertion against its budget after the top's clock tree. The first tree (run top_04) gave 573.3 ps at the port registers, and the tree with tile branches off the register tree gave 742.8 ps at global route (run top_07), so the case still holds and stays open. Routed, the insertion at the port registers is 690.8 ps in top_08 and 673.0 ps before the ECO in top_09, against the 400 ps budget. A second attempt put the ``clk`` pin at the middle of the north edge, over the channel between the two middle tiles of the north row, so that the farthest tile branch fell from 556 to 285 um; it gave 487.4 ps at the tree and 532.0 ps at global route, against 646.6 and 705.1 ps with the west pin in the same flow (top_10). The register tree's own latency then limits it. A third attempt made the clock cells faster in both levels' trees (SLVT buffers): the tile's insertion fell from 210.6 to 184.2 ps (tile_11), and at global route the port registers came to 683.5 ps with the west pin and 554.4 ps with the north pin, against 728.7 and 539.2 ps with LVT cells in the flow of commit ``2888f0c`` (top_15a to top_15e). All three miss: sign-off holds the port registers within 58.8 ps of the mean over the top's registers, which the tree balances to the tiles' flops, so the insertion is at least the farthest tile branch (285 to 556 um at 0.5 to 0.8 ps/um at SS) plus the tile's own insertion, or the register tree's latency to the port registers on the far edges. The case stays open in ``signoff/pending`` with the best figure, 539.2 ps at global route with the north pin (runs/top_15.rst)
 
 Findings from closure
 ---------------------

@@ -1,5 +1,5 @@
 Release 1.0: ``make signoff`` and ``make handoff`` on a clean checkout of ``2888f0c`` (tile_12, top_16)
-======================================================================================================
+=======================================================================================================
 
 This run is ``git clone`` of the repository at commit ``2888f0c`` into an empty folder under ``/var/cache``, then ``make THREADS=10 CHECK_THREADS=4 signoff`` with a plain ``build/`` folder inside the clone, and ``make HANDOFF_THREADS=3 HANDOFF_TOP_RUN=top_16 HANDOFF_TILE_RUN=tile_12 handoff`` on the same build.
 The clock insertion experiments of top_15 ran beside it on 4 threads each, in folders of their own.

@@ -1,5 +1,5 @@
 top_15: the ``clk`` insertion at the port registers, third attempt (faster clock cells in both levels' trees)
-=========================================================================================================
+=============================================================================================================
 
 The specification budgets 400 ps of ``clk`` insertion at the top's port registers at SS (design review R11).
 The first attempt (the pin on the west edge, the configuration that is signed off) gives 669.0 ps routed in top_14, and the second (the pin at the middle of the north edge) gave 532.0 ps at global route in top_10's flow.
@@ -14,7 +14,7 @@ They ran on 4 threads each, beside a whole ``make signoff`` on 10 threads.
 
 - tile_11, the tile with an SLVT clock tree: ``make THREADS=4 CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_SL CTS_BUFFERS='BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL' tile-views`` in a clone whose ``build/mvu_tile`` held tile_10's stages, so that the tree stage and every later one ran again.
 - The SLVT top tree sets ``TOP_CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_SL``, ``TOP_CTS_BUFFERS`` to the SLVT ``BUFx4``, ``BUFx8`` and ``BUFx12``, and ``TOP_CTS_TILE_BUFFER=BUFx16f_ASAP7_75t_SL``; the north pin sets ``TOP_CLK_EDGE=north``; the SLVT tile sets ``TILE_LEF``, ``TILE_LIB_SS`` and ``TILE_LIB_FF`` to tile_11's views.
-- top_15a (west pin, SLVT top) ran the stages ``top_cts``, ``top_balance`` and ``top_grt`` from top_14's placement. top_15b (west, SLVT top and tile), top_15c (north, LVT, the second attempt again in today's flow), top_15d (north, SLVT top) and top_15e (north, SLVT top and tile) ran every stage from ``top_pins`` to ``top_grt`` from top_14's floorplan.
+- top_15a (west pin, SLVT top) ran the stages ``top_cts``, ``top_balance`` and ``top_grt`` from top_14's placement. top_15b (west, SLVT top and tile), top_15c (north, LVT, the second attempt again in the flow of commit ``2888f0c``), top_15d (north, SLVT top) and top_15e (north, SLVT top and tile) ran every stage from ``top_pins`` to ``top_grt`` from top_14's floorplan.
 
 The stages were called one after the other in a separate top folder (``TOP_DIR``), in make's own stage recipe (``top_stage``), for example::
 
@@ -112,6 +112,6 @@ The insertion at the port registers is therefore at least the latency of the far
 - North pin: the farthest branches are 285 um, but the pin's wire runs 86 um down a channel in which no cell may stand, and the branches reach the tile pins at 228 to 244 ps in LVT and in SLVT alike. With LVT, the register tree's own latency binds (488.9 ps at the tree, never delayed): the port registers stand by their pins on the west and east edges, at least 267 um from the node (302.75, 145.15 um) in x alone. With the SLVT top the register tree is faster, the far tiles' branches bind instead, and the tree stage's coarse delays ahead of the register tree (four rounds) leave it later than with LVT.
 - The SLVT tile lowers the tile's own insertion by 26.4 ps. With the west pin and the SLVT top it brings the port registers to 683.5 ps at global route, 45.2 ps under top_14's 728.7 ps; with the north pin and the SLVT top to 554.4 ps, still 15.2 ps over the north pin with LVT cells, because the register tree was again delayed in coarse steps (three rounds) for the farthest tiles.
 
-The best figure of the three attempts stays the second's: the pin at the middle of the north edge, 488.9 ps at the tree and 539.2 ps at global route in today's flow (532.0 ps in top_10's), against 400 ps.
+The best figure of the three attempts stays the second's: the pin at the middle of the north edge, 488.9 ps at the tree and 539.2 ps at global route in the flow of commit ``2888f0c`` (532.0 ps in top_10's), against 400 ps.
 Under sign-off's rule for the port registers, the limit is the distance from the ``clk`` pin to the farthest tile and to the port registers on the far edges, 285 to 556 um at 0.5 to 0.8 ps/um at SS, plus the tile's own insertion of about 190 to 210 ps.
 No variant was taken to detailed routing, because each misses the budget by more than the 60 ps that top_14 gained from global route to route.
