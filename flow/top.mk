@@ -320,14 +320,16 @@ $(TOP_DIR)/6_2_reroute.odb: $(TOP_DIR)/stamps/6_2_reroute
 # the last timing ECO, on the rerouted database, routing only the touched nets
 # The last ECO's own route moved top_13's next endpoint by 3.1 ps, past a 3 ps margin.
 TOP_LAST_ECO_HOLD_MARGIN ?= 10
+# top_18's first ECO read setup +7.1 ps before its route from the guides and -5.2 ps after.
+TOP_LAST_ECO_SETUP_MARGIN ?= 15
 $(TOP_DIR)/stamps/6_3_eco: $(TOP_DIR)/6_2_reroute.odb
 $(TOP_DIR)/stamps/6_3_eco: STAMP_INPUTS = $(TOP_DIR)/6_2_reroute.odb flow/top_eco_last.tcl flow/top_eco_session.tcl flow/eco.tcl flow/top_port_clock.tcl \
 	$(TOP_TIMING_SCRIPTS)
-$(TOP_DIR)/stamps/6_3_eco: STAMP_SETTINGS = $(TOP_LAST_ECO_HOLD_MARGIN) $(TOP_ECO_SLEW_MARGIN) $(TOP_ROUTE_ITERATIONS) \
-	$(TOP_ROUTING_ADJUSTMENT) $(TOP_HOLD_CELLS)
+$(TOP_DIR)/stamps/6_3_eco: STAMP_SETTINGS = $(TOP_LAST_ECO_HOLD_MARGIN) $(TOP_LAST_ECO_SETUP_MARGIN) $(TOP_ECO_SLEW_MARGIN) \
+	$(TOP_ROUTE_ITERATIONS) $(TOP_ROUTING_ADJUSTMENT) $(TOP_ECO_ROUTE) $(TOP_HOLD_CELLS)
 $(TOP_DIR)/6_3_eco.odb: $(TOP_DIR)/stamps/6_3_eco
 	$(call top_stage,top_eco_last,6_3_eco,TOP_TEST_FREE=1 TOP_LAST_ECO_HOLD_MARGIN=$(TOP_LAST_ECO_HOLD_MARGIN) \
-		RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules)
+		TOP_LAST_ECO_SETUP_MARGIN=$(TOP_LAST_ECO_SETUP_MARGIN) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules)
 	@grep -H '_wns_' $(TOP_REPORTS)/6_3_*eco*.txt
 
 # fill, final database, DEF, netlist and SPEF, and timing on the extraction

@@ -2,9 +2,15 @@
 # The first ECO (flow/top_eco.tcl) repairs the route's misses and routes again
 # from the guides; that route moves a few paths by some picoseconds (top_13: one
 # hold endpoint at -3.3 ps at FF after it). This stage repairs only what then
-# misses, to a small hold margin (TOP_LAST_ECO_HOLD_MARGIN), and routes the
-# touched nets in the router's ECO mode, every other wire kept. With nothing to
-# repair the database passes through unchanged.
+# misses, to a small hold margin (TOP_LAST_ECO_HOLD_MARGIN) and a setup margin
+# (TOP_LAST_ECO_SETUP_MARGIN), and routes again as TOP_ECO_ROUTE says: from the
+# guides with every signal wire removed (guides), or only the touched nets in
+# the router's ECO mode (incremental). top_18's last ECO routed its 16 touched
+# nets in the ECO mode and ended with 746 M1/M2 spacing violations over the
+# spine after three DRT-1231 restarts; the first ECO's route from the guides
+# ended clean. A route from the guides moves slack by some picoseconds (top_18's
+# first ECO: setup +7.1 ps placed, -5.2 ps routed), hence the setup margin. With
+# nothing to repair the database passes through unchanged.
 
 set eco_input 6_2_reroute.odb
 set eco_check_sdc 6_3_check_sdc.txt
@@ -39,9 +45,17 @@ if {$hold < 0 || $setup < 0 || $slew} {
         # Buffer removal and pin swaps reconnect pins of nets that keep their
         # routed wires, which the global router's incremental update cannot
         # follow (top_18: GRT-0703 on the first setup move), so they are left out.
-        top_repair_timing $margin -skip_buffer_removal -skip_pin_swap
+        top_repair_timing $margin -setup_margin $::env(TOP_LAST_ECO_SETUP_MARGIN) \
+            -skip_buffer_removal -skip_pin_swap
     }
+    set stage 6_3_eco_placed
+    source $::env(FLOW_DIR)/timing.tcl
     eco_end {}
+    if {$::env(TOP_ECO_ROUTE) eq "guides"} {
+        eco_strip_wires
+    } elseif {$::env(TOP_ECO_ROUTE) ne "incremental"} {
+        error "last eco: TOP_ECO_ROUTE is $::env(TOP_ECO_ROUTE), not guides or incremental"
+    }
     eco_route -output_drc $::env(TOP_REPORTS)/6_3_eco_drc.rpt \
         -drc_report_iter_step 5 -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -verbose 1
     if {![design_is_routed]} {
