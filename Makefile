@@ -182,7 +182,7 @@ $(TILE)/final.png: $(TILE)/final.odb flow/tile_routed_image.tcl
 $(TILE)/stamps/10_views: $(TILE)/final.odb
 # Set here, because a stamp would otherwise take the settings of whichever stage asked for it.
 $(TILE)/stamps/10_views: STAMP_SETTINGS =
-$(TILE)/stamps/10_views: STAMP_INPUTS = $(TILE)/final.odb $(TILE)/final.spef flow/tile_views.tcl flow/constraints.tcl $(TILE_SDC) \
+$(TILE)/stamps/10_views: STAMP_INPUTS = $(TILE)/final.odb $(TILE)/final.spef flow/tile_views.tcl flow/views_liberty.tcl flow/constraints.tcl $(TILE_SDC) \
 	$(OPENROAD_SCRIPTS)
 $(VIEWS)/mvu_tile.lef $(VIEWS)/mvu_tile_ss.lib $(VIEWS)/mvu_tile_ff.lib &: $(TILE)/stamps/10_views
 	mkdir -p $(VIEWS)
@@ -199,7 +199,7 @@ export LIBS_TT_SLVT := $(call asap7_libs,SL,TT)
 tile-views: $(VIEWS)/mvu_tile_tt.lib
 $(TILE)/stamps/10_views_tt: $(TILE)/final.odb
 $(TILE)/stamps/10_views_tt: STAMP_SETTINGS =
-$(TILE)/stamps/10_views_tt: STAMP_INPUTS = $(TILE)/final.odb $(TILE)/final.spef flow/tile_views.tcl flow/constraints.tcl \
+$(TILE)/stamps/10_views_tt: STAMP_INPUTS = $(TILE)/final.odb $(TILE)/final.spef flow/tile_views.tcl flow/views_liberty.tcl flow/constraints.tcl \
 	$(TILE_SDC) $(OPENROAD_SCRIPTS)
 $(VIEWS)/mvu_tile_tt.lib: $(TILE)/stamps/10_views_tt
 	mkdir -p $(VIEWS)

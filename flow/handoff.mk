@@ -25,16 +25,16 @@ HANDOFF_TOP_MACRO_LEFS = $(SRAM_LEF) $(HANDOFF_DIR)/mvu_tile.lef
 HANDOFF_TOP_MACRO_LIBS_SS = $(SRAM_LIB) $(HANDOFF_DIR)/mvu_tile_ss.lib
 HANDOFF_TOP_MACRO_LIBS_FF = $(SRAM_LIB) $(HANDOFF_DIR)/mvu_tile_ff.lib
 
-handoff_env_mvu_tile = DESIGN=mvu_tile IN_DB=$(HANDOFF_TILE_SOURCE)/final.odb SDC=$(TILE_SDC) \
+handoff_env_mvu_tile = DESIGN=mvu_tile IN_DB=$(HANDOFF_TILE_SOURCE)/final.odb SDC=$(TILE_SDC) HANDOFF_LIBERTY_COPY=1 \
 	HANDOFF_EXACT_LAYERS= HANDOFF_MACRO_LEFS= HANDOFF_MACRO_LIBS_SS= HANDOFF_MACRO_LIBS_FF= HANDOFF_BLOCK_SCAN=
-handoff_env_mvu_top = DESIGN=mvu_top IN_DB=$(HANDOFF_TOP_SOURCE)/final.odb SDC=$(TOP_SDC) \
+handoff_env_mvu_top = DESIGN=mvu_top IN_DB=$(HANDOFF_TOP_SOURCE)/final.odb SDC=$(TOP_SDC) HANDOFF_LIBERTY_COPY= \
 	HANDOFF_EXACT_LAYERS='$(HANDOFF_TOP_EXACT_LAYERS)' HANDOFF_MACRO_LEFS='$(HANDOFF_TOP_MACRO_LEFS)' \
 	HANDOFF_MACRO_LIBS_SS='$(HANDOFF_TOP_MACRO_LIBS_SS)' HANDOFF_MACRO_LIBS_FF='$(HANDOFF_TOP_MACRO_LIBS_FF)' \
 	HANDOFF_BLOCK_SCAN=mvu_tile=$(HANDOFF_DIR)/mvu_tile
 
-# The tile's Liberty is the measured view that the top was built with, which
-# has an early and a late table for each arc; write_timing_model's, which the
-# top keeps, has one late table an arc.
+# The tile's Liberty is the measured view that the top was built with; the
+# top's is written by the same writer (flow/views_liberty.tcl) in its Liberty
+# sessions. Both have an early and a late table for each register output arc.
 define handoff_liberty_mvu_tile
 	cp $(HANDOFF_TILE_FLOW_VIEWS)/mvu_tile_ss.lib $(HANDOFF_TILE_FLOW_VIEWS)/mvu_tile_ff.lib $(HANDOFF_DIR)/
 endef

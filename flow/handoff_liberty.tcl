@@ -37,4 +37,22 @@ puts $handle [format "setup_wns_ps %.1f" [sta::worst_slack -max]]
 puts $handle [format "hold_wns_ps %.1f" [sta::worst_slack -min]]
 close $handle
 
-write_timing_model -library_name ${design}_$name -cell_name $design $::env(HANDOFF_DIR)/${design}_$name.lib
+# The view: the tile's measured writer, with an early and a late table for every
+# register output arc, so that hold at an output reads through the view as on
+# the routed level. write_timing_model alone writes one late table an arc, and
+# hold through release 1.0's top view read better than on the routed top. The
+# tile's hand-off view is the one that the top was built with (HANDOFF_LIBERTY_COPY).
+if {$::env(HANDOFF_LIBERTY_COPY) eq ""} {
+    set views_design $design
+    set views_library ${design}_$name
+    set views_clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend views_clock_ports [get_name $source]
+        }
+    }
+    set views_model_file $work/${design}_model_$name.lib
+    set views_liberty_file $::env(HANDOFF_DIR)/${design}_$name.lib
+    set handle [open $work/${design}_liberty_$name.txt a]
+    source $::env(FLOW_DIR)/views_liberty.tcl
+}

@@ -54,8 +54,9 @@ def describe(name, design):
         (r"_pwr\.v$", "flow/handoff_abstract.tcl: write_verilog -include_pwr_gnd", "with taps and fill"),
         (r"\.v$", "flow/handoff_abstract.tcl: write_verilog", "taps, fill and decaps removed"),
         (r"_pins\.tsv$", "flow/handoff_abstract.tcl", "pins with layers and the nearest edge"),
-        (r"_(ss|ff)\.lib$", "flow/handoff_liberty.tcl: write_timing_model",
-         "mode func, SDC without driving cells, one corner a session; "),
+        (r"_(ss|ff)\.lib$", "flow/tile_views.tcl (the tile's flow view)" if design == "mvu_tile"
+         else "flow/handoff_liberty.tcl with flow/views_liberty.tcl",
+         "measured early and late output arcs and port checks, SDC without driving cells, one corner a session; "),
         (r"_(func|shift)\.sdc$", f"flow/handoff_sdc.tcl: write_sdc after reading constraints/{design}.sdc",
          "reference registers picked with SS and FF loaded"),
         (r"_scan\.rst$|_scan_(chains|order)\.tsv$", "scripts/handoff_scan.tcl", "chains traced on the final database"),
