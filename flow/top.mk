@@ -67,6 +67,12 @@ TOP_PORT_SKEW ?= 20
 # sign-off window of 58.8 ps less the port branch's own spread (about 28 ps at
 # SS), less a few ps for the detailed route's shift
 TOP_PORT_INPUT_EARLY ?= 25
+# input port registers that the tree leaves late of their aim move to clock
+# branches of their own (flow/top_port_gates.tcl, top_19) with 1
+TOP_PORT_BRANCHES ?= 0
+# least hold slack at FF (ps), before hold repair, that an input port register
+# moved onto its own branch leaves on the paths that it launches
+TOP_PORT_FOLLOWER_MARGIN ?= 10
 # port register offset from the mean that the balance stage corrects on its
 # global route, tighter than the 58.8 ps window for the detailed route's shift (ps)
 TOP_GRT_PORT_SKEW ?= 30
@@ -139,7 +145,7 @@ TOP_ENV = FLOW_DIR=$(CURDIR)/flow TOP_DIR=$(TOP_DIR) TOP_REPORTS=$(TOP_REPORTS) 
 	TOP_CTS_DELAY_BUFFER=$(TOP_CTS_DELAY_BUFFER) TOP_CTS_DELAY_STEP=$(TOP_CTS_DELAY_STEP) \
 	TOP_CTS_TILE_BUFFER=$(TOP_CTS_TILE_BUFFER) TOP_CTS_TRUNK_STEP=$(TOP_CTS_TRUNK_STEP) \
 	TOP_TILE_CLOCK_EARLY=$(TOP_TILE_CLOCK_EARLY) \
-	TOP_PORT_SKEW=$(TOP_PORT_SKEW) TOP_PORT_INPUT_EARLY=$(TOP_PORT_INPUT_EARLY) TOP_PORT_LEAF_ADD=$(TOP_PORT_LEAF_ADD) TOP_ECO_ROUNDS=$(TOP_ECO_ROUNDS) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) TOP_ECO_ROUTE=$(TOP_ECO_ROUTE) TOP_GRT_PORT_SKEW=$(TOP_GRT_PORT_SKEW) TOP_PORT_CLOCK_SLEW=$(TOP_PORT_CLOCK_SLEW) TOP_PORT_CLOCK_REPEATER=$(TOP_PORT_CLOCK_REPEATER) \
+	TOP_PORT_SKEW=$(TOP_PORT_SKEW) TOP_PORT_INPUT_EARLY=$(TOP_PORT_INPUT_EARLY) TOP_PORT_BRANCHES=$(TOP_PORT_BRANCHES) TOP_PORT_FOLLOWER_MARGIN=$(TOP_PORT_FOLLOWER_MARGIN) TOP_PORT_LEAF_ADD=$(TOP_PORT_LEAF_ADD) TOP_ECO_ROUNDS=$(TOP_ECO_ROUNDS) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) TOP_ECO_ROUTE=$(TOP_ECO_ROUTE) TOP_GRT_PORT_SKEW=$(TOP_GRT_PORT_SKEW) TOP_PORT_CLOCK_SLEW=$(TOP_PORT_CLOCK_SLEW) TOP_PORT_CLOCK_REPEATER=$(TOP_PORT_CLOCK_REPEATER) \
 	TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_GRT_SLEW_MARGIN=$(TOP_GRT_SLEW_MARGIN) TOP_HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT) TOP_HOLD_CELLS='$(TOP_HOLD_CELLS)' TOP_CTS_LEAF_SPAN=$(TOP_CTS_LEAF_SPAN) \
 	TOP_ROUTING_ADJUSTMENT=$(TOP_ROUTING_ADJUSTMENT) \
 	TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) TOP_FILL='$(TOP_FILL)'
@@ -259,10 +265,10 @@ runs/top_place.png: $(TOP_DIR)/3_place.odb flow/top_image.tcl
 
 # clock trees, and repair at SS and FF
 $(TOP_DIR)/stamps/4_cts: $(TOP_DIR)/3_place.odb
-$(TOP_DIR)/stamps/4_cts: STAMP_INPUTS = $(TOP_DIR)/3_place.odb flow/top_cts.tcl flow/top_tile_clock.tcl flow/top_port_clock.tcl flow/top_scan_order.tcl flow/clock_port.tcl \
+$(TOP_DIR)/stamps/4_cts: STAMP_INPUTS = $(TOP_DIR)/3_place.odb flow/top_cts.tcl flow/top_tile_clock.tcl flow/top_port_clock.tcl flow/top_port_gates.tcl flow/top_scan_order.tcl flow/clock_port.tcl \
 	$(TOP_TIMING_SCRIPTS)
 $(TOP_DIR)/stamps/4_cts: STAMP_SETTINGS = $(TOP_CTS_ROOT_BUFFER) $(TOP_CTS_BUFFERS) $(TOP_CTS_DELAY_BUFFER) \
-	$(TOP_CTS_DELAY_STEP) $(TOP_CTS_TILE_BUFFER) $(TOP_CTS_TRUNK_STEP) $(TOP_TILE_CLOCK_EARLY) $(TOP_PORT_SKEW) $(TOP_PORT_INPUT_EARLY) $(TOP_PORT_LEAF_ADD) $(TOP_HOLD_MARGIN) \
+	$(TOP_CTS_DELAY_STEP) $(TOP_CTS_TILE_BUFFER) $(TOP_CTS_TRUNK_STEP) $(TOP_TILE_CLOCK_EARLY) $(TOP_PORT_SKEW) $(TOP_PORT_INPUT_EARLY) $(TOP_PORT_LEAF_ADD) $(TOP_PORT_BRANCHES) $(TOP_PORT_FOLLOWER_MARGIN) $(TOP_HOLD_MARGIN) \
 	$(TOP_HOLD_BUFFER_PERCENT) $(TOP_HOLD_CELLS) $(TOP_CTS_LEAF_SPAN) $(TOP_CLK_EDGE)
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/stamps/4_cts
 	$(call top_stage,top_cts,4_cts,TOP_TEST_FREE=1)
@@ -322,14 +328,16 @@ $(TOP_DIR)/6_2_reroute.odb: $(TOP_DIR)/stamps/6_2_reroute
 TOP_LAST_ECO_HOLD_MARGIN ?= 10
 # top_18's first ECO read setup +7.1 ps before its route from the guides and -5.2 ps after.
 TOP_LAST_ECO_SETUP_MARGIN ?= 15
+# clock pin slew at SS (ps) above which the last ECO resizes a clock net's driver
+TOP_LAST_ECO_CLOCK_SLEW ?= 58
 $(TOP_DIR)/stamps/6_3_eco: $(TOP_DIR)/6_2_reroute.odb
 $(TOP_DIR)/stamps/6_3_eco: STAMP_INPUTS = $(TOP_DIR)/6_2_reroute.odb flow/top_eco_last.tcl flow/top_eco_session.tcl flow/eco.tcl flow/top_port_clock.tcl \
 	$(TOP_TIMING_SCRIPTS)
-$(TOP_DIR)/stamps/6_3_eco: STAMP_SETTINGS = $(TOP_LAST_ECO_HOLD_MARGIN) $(TOP_LAST_ECO_SETUP_MARGIN) $(TOP_ECO_SLEW_MARGIN) \
+$(TOP_DIR)/stamps/6_3_eco: STAMP_SETTINGS = $(TOP_LAST_ECO_HOLD_MARGIN) $(TOP_LAST_ECO_SETUP_MARGIN) $(TOP_LAST_ECO_CLOCK_SLEW) $(TOP_ECO_SLEW_MARGIN) \
 	$(TOP_ROUTE_ITERATIONS) $(TOP_ROUTING_ADJUSTMENT) $(TOP_ECO_ROUTE) $(TOP_HOLD_CELLS)
 $(TOP_DIR)/6_3_eco.odb: $(TOP_DIR)/stamps/6_3_eco
 	$(call top_stage,top_eco_last,6_3_eco,TOP_TEST_FREE=1 TOP_LAST_ECO_HOLD_MARGIN=$(TOP_LAST_ECO_HOLD_MARGIN) \
-		TOP_LAST_ECO_SETUP_MARGIN=$(TOP_LAST_ECO_SETUP_MARGIN) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules)
+		TOP_LAST_ECO_SETUP_MARGIN=$(TOP_LAST_ECO_SETUP_MARGIN) TOP_LAST_ECO_CLOCK_SLEW=$(TOP_LAST_ECO_CLOCK_SLEW) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules)
 	@grep -H '_wns_' $(TOP_REPORTS)/6_3_*eco*.txt
 
 # fill, final database, DEF, netlist and SPEF, and timing on the extraction

@@ -288,6 +288,15 @@ foreach lead [tile_leads $targets] {
         $tile $arrival $target [branch_aim $target [lindex [dict get $tapped $tile] 1]] {*}[dict get $tapped $tile]]
 }
 
+# input port registers on branches of their own (flow/top_port_gates.tcl),
+# with TOP_PORT_BRANCHES = 1 (top_19)
+if {$::env(TOP_PORT_BRANCHES)} {
+    source $::env(FLOW_DIR)/top_port_registers.tcl
+    source $::env(FLOW_DIR)/top_port_gates.tcl
+    port_branches [port_registers] $tile_master [lindex $::env(TOP_CTS_BUFFERS) 0] $step_dbu $delay_master $delay_step \
+        $::env(TOP_PORT_FOLLOWER_MARGIN)
+}
+
 # port registers toward their aim
 # Sign-off holds every register on a port path to 58.8 ps of the registers'
 # mean arrival, and a late input register fails hold at its port. Output

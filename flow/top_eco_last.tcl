@@ -22,6 +22,72 @@ proc slew_misses {} {
     return [regexp {VIOLATED} [sta::redirect_string_end]]
 }
 
+# Clock buffers a size up, by resizing only, so that the resizer still accepts
+# the session (a clock net whose pins move stops it, EST-0104): a clock net
+# whose registers', clock gates' or SRAMs' clock pins see more slew at SS than
+# TOP_LAST_ECO_CLOCK_SLEW. Sign-off bounds the slew at 60 ps at TT, and TT reads
+# from 0.72 of SS (top_18: four leaves that each clock two SRAMs beside a few
+# registers, 55 fF on a BUFx8, 106 ps at SS and 76.4 ps at TT at their
+# registers) to 0.96 of it on leaves whose wire dominates (bias_data[26]: 63.9
+# ps at SS, 61.1 ps at TT), so the bound at SS lies under 60 ps. The tiles'
+# clock pins are left out: the tile's own tree takes them. Resizing the leaves
+# of late port registers was tried as well (top_18's scan_in port registers at
+# +57.2 to +61.1 ps): the larger buffers load the net that feeds all seven
+# leaves, and the registers came out later, +60.5 to +64.5 ps after one size and
+# +66.5 to +71.4 ps after two, so it is not done.
+set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+# The worst slew at SS (ps) at the clock pins of a net's registers, clock gates
+# and SRAMs, which sign-off's limit covers; tree buffers and tiles are left out.
+proc clock_net_slew {net} {
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]]] {
+        if {[get_property $pin direction] ne "input"} continue
+        if {[regexp {^(BUF|INV)|^mvu_tile$} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
+proc clock_upsize {inst reason} {
+    set master [[$inst getMaster] getName]
+    set index [lsearch -exact $::clock_sizes $master]
+    if {$index < 0 || $index == [llength $::clock_sizes] - 1} {
+        puts "last eco: $reason, [$inst getName] ($master) has no larger size"
+        return 0
+    }
+    set larger [lindex $::clock_sizes [expr {$index + 1}]]
+    replace_cell [$inst getName] $larger
+    puts "last eco: $reason, [$inst getName] $master to $larger"
+    return 1
+}
+
+proc clock_resizes {} {
+    set resized {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [port_clock_driver $net]
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
+        set slew [clock_net_slew $net]
+        if {$slew > $::env(TOP_LAST_ECO_CLOCK_SLEW) && ![dict exists $resized [$driver getName]]} {
+            if {[clock_upsize $driver [format "%s at %.1f ps of slew" [$net getName] $slew]]} {
+                dict set resized [$driver getName] 1
+            }
+        }
+    }
+    return [dict size $resized]
+}
+
+proc clock_misses {} {
+    set slews 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        if {[clock_net_slew $net] > $::env(TOP_LAST_ECO_CLOCK_SLEW)} { incr slews }
+    }
+    puts "last eco: $slews clock nets over $::env(TOP_LAST_ECO_CLOCK_SLEW) ps of slew at SS"
+    return $slews
+}
+
 set margin $::env(TOP_LAST_ECO_HOLD_MARGIN)
 read_extraction $::env(TOP_DIR)/6_2_reroute.odb $::env(TOP_DIR)/6_3_reroute.spef
 set level top
@@ -33,9 +99,17 @@ set hold [expr {min([sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene S
 set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]]
 set slew [slew_misses]
 puts [format "last eco: setup %.1f ps at SS, hold %.1f ps, slew misses %d" $setup $hold $slew]
+set clock [clock_misses]
 
-if {$hold < 0 || $setup < 0 || $slew} {
+if {$hold < 0 || $setup < 0 || $slew || $clock} {
     eco_begin
+    if {$clock} {
+        for {set pass 1} {$pass <= 3} {incr pass} {
+            set resized [clock_resizes]
+            puts "last eco: pass $pass, $resized clock buffers resized"
+            if {!$resized || ![clock_misses]} break
+        }
+    }
     eco_repair {
         if {$slew} {
             unset_case_analysis [get_ports scan_mode]

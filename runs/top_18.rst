@@ -168,7 +168,7 @@ It stopped three times on a pin without an access point (DRT-1231 on ``stage_dat
 The violations are 689 metal spacing, 37 shorts, 15 end-of-line keep-outs and 5 cut spacing, 708 of them on M1 and M2, spread over the spine from x 0 to 515 um and y 60 to 140 um, so the router's ECO mode swept and disturbed the whole spine for a 16-net change, as it did in top_12.
 In release 1.0 the same stage routed 73 nets clean in 24 minutes (top_14).
 So top_18 has no final database, GDS or sign-off run.
-Not tried: the last ECO's route from the guides, as the first ECO routes (about 40 minutes), which is the next step.
+The last ECO's route from the guides, which followed, is below.
 
 ``make port-clock`` on the ECO's database and extraction (``PORT_CLOCK_DB=build/mvu_top/6_2_reroute.odb``, ``PORT_CLOCK_SPEF=build/mvu_top/6_3_reroute.spef``) fails::
 
@@ -217,3 +217,38 @@ At global route after repair:
 
 The input ports lose 777 hold cells, but the top's own group takes 424 more, and the port registers leave the sign-off window at global route already.
 The step was not adopted. The rise in the top's own group most likely comes from the weight port registers into the staging register, which has a gate of its own and stays on the main tree, so the step needs that gate on the early branch too, and a bound on the port registers' late side.
+
+Last ECO from the guides
+------------------------
+
+The last ECO now routes as the first ECO does: once its repair is placed, every signal wire goes and the router starts from the guides (``TOP_ECO_ROUTE = guides``).
+Its repair keeps a setup margin of 15 ps (``TOP_LAST_ECO_SETUP_MARGIN``), since the first ECO's route from the guides moved setup from +7.1 to -5.2 ps.
+``make THREADS=9 top-last-eco`` resized three cells to a faster Vt and added seven hold buffers; its session read setup +15.8 ps at SS and hold +10.0 ps at FF before the route.
+The route took 45.3 minutes and ended with 0 violations, and its extraction reads setup +17.7 ps at SS and hold +8.0 ps at FF.
+``make THREADS=9 top-final top-gds`` then wrote the first final database and GDS of the 1.1 top (22,396 cells).
+
+``make THREADS=9 CHECK_THREADS=4 signoff`` on that build: ``signoff-tile`` passes (SIGNOFF PASS, tile_13), and ``signoff run signoff/mvu_top.toml`` ends::
+
+    SIGNOFF FAIL mvu_top (not signed off): 27 passed; failed: clocks, record; open: drc
+
+- ``clocks``: the 60 ``scan_in_port_q`` registers at +61.3 ps of the mean at SS in ``func`` (at most 58.8 ps), and 26 clock pins at up to 76.4 ps of slew at TT (at most 60 ps), the worst ``u_drain_bus.columns[3].up_drn_tile[0]``.
+- ``record``: the die, core and cell area and the wire length are release 1.0's in ``runs/signoff.csv``; a ``--record`` run writes the 1.1 figures.
+- ``drc``: 680 M4.S.2 markers, open on the tool row.
+- Slack, electrical limits, IR, power (180.7 mW), LVS, routing and the rest pass.
+
+The slew comes from the SRAM pairs of release 1.1.
+The tree stage hangs each SRAM clock pin on the nearest ungated leaf, and with the two SRAMs of a column side by side, four leaves took two SRAM pins each (25 fF a pin) beside three to seven registers: 55 fF on a BUFx8, 106 ps at SS at their registers.
+The own checks that ran before the next change stopped them (floorplan, top floorplan, scan shift at both levels, four-state, the tile's Vt mix) pass; ``make check-hold-cells`` fails on 4,381 hold cells.
+
+Clock slew in the last ECO
+--------------------------
+
+The last ECO now also resizes, ahead of its timing repair, the driver of every clock net whose registers', clock gates' or SRAMs' clock pins see more slew at SS than a bound, one size at a time (BUFx4, BUFx8, BUFx12, BUFx16f), in up to three passes.
+Resizing keeps the resizer's session, which a clock net whose pins move would stop (EST-0104).
+A trial in a scratch session on the rerouted database also resized the leaves of the late ``scan_in_port_q`` registers: the larger buffers load the net that feeds all seven leaves, and the registers came out later, from +57.2 to +61.1 ps before to +60.5 to +64.5 ps after one size and +66.5 to +71.4 ps after two, so the last ECO does not do that.
+
+With the bound at 75 ps at SS, the four SRAM-pair leaves went to BUFx16f in two passes, the repair made four Vt swaps and seven hold buffers, and the route from the guides ended with 0 violations: setup +6.3 ps at SS and hold +6.3 ps at FF on the extraction.
+Sign-off of that layout still failed ``clocks`` on slew, at 61.1 ps at TT on ``bias_data[26]`` and four other pins, whose slew at SS is 63.9 ps: where the wire dominates, TT reads 0.96 of SS, while on the SRAM-pair leaves it read 0.72.
+So the bound is now 58 ps at SS (``TOP_LAST_ECO_CLOCK_SLEW``), under sign-off's 60 ps at TT.
+That run (``make THREADS=9 top-last-eco``) resized twelve leaves in its first pass and the four SRAM-pair leaves again in its second; five nets stay over 58 ps at SS on BUFx16f, the four SRAM-pair leaves (63.8 to 71.1 ps) and one leaf of the activation split gate (60.8 ps).
+Its repair made six Vt swaps and nine hold buffers and placed setup at +15.1 ps and hold at +10.0 ps, the route took 42 minutes with 0 violations, and its extraction reads setup +7.9 ps at SS and hold +7.0 ps at FF.
