@@ -38,6 +38,6 @@ top_16,mvu_top,"release 1.0: make signoff on a clean checkout of commit 2888f0c,
 tile_13b,mvu_tile,"release 1.1 outline with the lane regions at 0.78: detailed placement stopped (DPL-0017 on a file entry)",-,-,-,-,-,not routed,-,-,tile_13.rst
 tile_13,mvu_tile,"release 1.1 outline, 56.160 x 79.110 um at 70%: GDS and views, SIGNOFF PASS",93.2,0.0,167.6,6.5,0,0,3172.6,26181,tile_13.rst
 top_17,mvu_top,"release 1.1 spine with 10.26 um bands, global route: east-west overflow over the SRAMs, detours after the repair; port registers 151.5 ps from the mean",-577.4,-4905.5,-,-89.4,0,not routed,3544.9,24194,top_17.rst
-top_18,mvu_top,"release 1.1 spine with 12.15 um bands: routed with 0 violations and through the ECO (4,374 hold cells, setup -5.2 ps, hold +5.8 ps on its extraction); the last ECO's route ended with 746 violations, no final database",-5.2,-5.2,-,5.8,0,746 (last ECO),3347.8,22388,top_18.rst
+top_18,mvu_top,"release 1.1 spine with 12.15 um bands: routed to GDS; its last ECO routes from the guides and resizes 16 clock drivers; SIGNOFF FAIL on clocks only (4 clock pins at 60.6 ps of slew at TT on one long leaf; 60 scan_in port registers at +61.9 ps, pending); 4,383 hold cells",7.9,0.0,-,4.1,0,0,3349.8,22397,top_18.rst
 top_18g,mvu_top,"side run from top_18's placement: the weight port gate on an early branch; global route after repair, 3,540 hold buffers, port registers 80.4 ps from the mean; not adopted",-12.8,-24.1,-,-17.0,0,not routed,-,21598,top_18.rst
 top_19,mvu_top,"third hold-cell attempt from top_18's inputs: late input port registers on clock branches of their own (TOP_PORT_BRANCHES = 1); 3,554 hold cells at global route and 4,182 after the ECO (top_18: 3,801 and 4,374), scan_in port registers inside the window at global route; last ECO, final database and sign-off not reached in this run",-14.4,-20.2,-,2.7,0,0 (first ECO),-,22222,top_19.rst

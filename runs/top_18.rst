@@ -252,3 +252,17 @@ Sign-off of that layout still failed ``clocks`` on slew, at 61.1 ps at TT on ``b
 So the bound is now 58 ps at SS (``TOP_LAST_ECO_CLOCK_SLEW``), under sign-off's 60 ps at TT.
 That run (``make THREADS=9 top-last-eco``) resized twelve leaves in its first pass and the four SRAM-pair leaves again in its second; five nets stay over 58 ps at SS on BUFx16f, the four SRAM-pair leaves (63.8 to 71.1 ps) and one leaf of the activation split gate (60.8 ps).
 Its repair made six Vt swaps and nine hold buffers and placed setup at +15.1 ps and hold at +10.0 ps, the route took 42 minutes with 0 violations, and its extraction reads setup +7.9 ps at SS and hold +7.0 ps at FF.
+
+Sign-off of the 1.1 top
+-----------------------
+
+``make -o build/mvu_top/6_3_eco.odb THREADS=9 top-final top-gds top-routed-image`` wrote the final database (22,397 cells, 3,349.8 um2), GDS and picture; ``-o`` keeps make from rebuilding the tree stage, whose script gained the ``TOP_PORT_BRANCHES`` step (off) while this run was under way.
+``signoff run signoff/mvu_top.toml -j 9 --record --out build/signoff_top``::
+
+    SIGNOFF FAIL mvu_top (not signed off): 27 passed; failed: clocks; open: drc; not applicable: frozen, antenna, rebuilt, faults, record
+
+- ``clocks`` fails on slew at TT: 4 pins over 60 ps, the worst ``bias_data[26]`` at 60.6 ps, on ``clknet_4_6__leaf_u_act_ingress.split_clk``, a leaf of the activation split gate whose wire dominates (the report names only the worst pin; on that leaf ``bias_data[26]``, ``[54]``, ``[56]`` and ``[58]`` read the highest slews at SS): at SS its driver's output reads 23.7 ps and its registers 62 to 64 ps, and taking the driver from BUFx12 to BUFx16f moved them only from 61.1 to 60.6 ps at TT. Splitting the leaf is a change of its connections, which only the tree stage makes; it is open, and the item is in a pending row.
+- ``clocks`` also reads the 60 ``scan_in_port_q`` registers at +61.9 ps, open on its pending row.
+- ``drc``: M4.S.2 markers inside the SRAM abstracts, open on the tool row.
+- Passing: slack (setup +7.9 ps at SS; hold +4.1 ps at FF in ``func`` and +7.0 ps in ``shift``), electrical limits, IR (0.515% on VDD, 0.704% on VSS), power (180.8 mW at TT on the workload), LVS, routing, placement, corners, the benches, coverage and mutants.
+- ``--record`` wrote the run's 15 figures to ``runs/signoff.csv`` (die 116,016 um2, cell area 3,349.8 um2, wire 583,442 um).

@@ -13,7 +13,7 @@ The `clk` insertion at the port registers, 669.0 ps against 400 ps, stays pendin
 Release 1.0 is commit `2888f0c` (tag `v1.0`): `make signoff` on a clean checkout rebuilt both levels in tile_12 and top_16 to tile_10's and top_14's layouts and sign-off figures, and `make handoff` wrote and read back the views (doc/release_1.0.rst, runs/release_1.0.rst).
 It rebuilds with `git checkout 2888f0c && make THREADS=10 CHECK_THREADS=4 signoff && make handoff` in a clean checkout, about four and a half hours; its sign-off configurations and the locked limits in that commit are the ones it is judged by.
 
-Release 1.1, area recovery at unchanged targets, is in progress on this branch (see "Release 1.1" below).
+Release 1.1, area recovery at unchanged targets, is in progress on this branch (see "Release 1.1" below); the routed picture below is its top, top_18.
 
 ![routed top](runs/top_routed.png)
 
@@ -62,15 +62,20 @@ The hold cells of the top are reduced at their causes: the top's chains are take
 | tile setup / hold / loop (sign-off) | +141.4 / +3.9 / +169.2 ps | +93.2 / +6.5 / +167.6 ps | tile_13 |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS | tile_13 |
 | top outline | 576.288 x 231.660 um, 133,503 um2 | 515.214 x 225.180 um, 116,016 um2 (target at most 116,100) | top_18 |
-| top hold cells | 4,799 at global route (top_11d), 6,982 routed (top_14) | 3,801 at global route, 4,374 after the ECO (target at most 3,500) | top_18 |
-| top cells after the ECO | 25,304 (top_14) | 22,388 | top_18 |
-| top setup at SS / hold at FF on the ECO's extraction | +18.0 / -3.2 ps (top_14, before its last ECO) | -5.2 / +5.8 ps (before the last ECO) | top_18 |
-| port register offset from the mean, routed, SS | within 58.8 ps (top_14) | -52.2 to +61.2 ps; 60 `scan_in_port_q` late of the window (`make port-clock` FAIL) | top_18 |
-| top setup at SS / hold at FF at global route, after repair, `func` | -9.2 / -3.8 ps (top_11d) | +12.8 / -5.7 ps | top_18 |
-| `clk` at the port registers, SS | 728.7 ps at global route, 669.0 ps routed | 694.3 ps at global route, 645.4 ps after the ECO | top_15a, top_14, top_18 |
+| top cells, routed | 25,341 (top_14) | 22,397 of its own, 3,349.8 um2 | top_18 |
+| top hold cells | 4,799 at global route (top_11d), 6,982 routed (top_14) | 3,801 at global route, 4,383 routed (target at most 3,500); top_19: 3,554 at global route, 4,182 after its first ECO | top_18, top_19 |
+| top setup at SS / hold at FF (sign-off) | +17.2 / +4.3 ps (top_14) | +7.9 / +4.1 ps (`func`), +7.0 ps (`shift`) | top_18 sign-off |
+| top power at TT / static IR drop | 181.3 mW / 0.71% | 180.8 mW / 0.70% (VSS), 0.52% (VDD) | top_18 sign-off |
+| top clock slew at TT | at most 60 ps, passing | 60.6 ps on 4 of 4,437 clock pins (one long leaf) | top_18 sign-off |
+| port register offset from the mean, routed, SS | within 58.8 ps (top_14) | 60 `scan_in_port_q` at +61.9 ps, late of the window; top_19 puts them from -33.0 to +16.8 ps at global route | top_18, top_19 |
+| `clk` at the port registers, SS | 728.7 ps at global route, 669.0 ps routed | 694.3 ps at global route, 645.7 ps routed | top_15a, top_14, top_18 |
+| top hand-off Liberty | `write_timing_model`, one late table an arc: input hold 13.6 to 50.0 ps and `ring_out` hold 267.6 to 370.5 ps better than routed | measured early and late tables (`flow/views_liberty.tcl`): input hold -9.0 to +3.9 ps and `ring_out` hold 11 ps worse than routed | top_14, top_18 |
 
-The 1.1 top (top_18) is routed and through its first ECO; its last ECO's route in the router's ECO mode ended with 746 violations, so there is no final database, GDS or sign-off run of the 1.1 top, and release 1.1 is not released.
-Open for 1.1: the top's sign-off, the port registers' late side (60 `scan_in` port registers), the hold cells (4,374 against 3,500: the input ports keep 2,104 at global route because no leaf near the west edge is as early as the aim, runs/top_18.rst), the short-net estimate of the ECO (not corrected), the hand-off views and their read-back, the top's Liberty through the measured view writer and the `ring_out` hold trace, `make top-analyses` on the 1.1 layout, and the release run itself.
+The 1.1 top (top_18) is routed to GDS: its last ECO now routes from the guides (the router's ECO mode left 746 violations) and resizes clock drivers whose clock pins see more than 58 ps of slew at SS.
+Its whole `signoff run` ends SIGNOFF FAIL on one check, clocks: 4 clock pins at 60.6 ps of slew at TT on one long leaf of the activation split gate, which resizing cannot mend, and the 60 late `scan_in` port registers (pending); drc stays open on its tool row, and every other check passes.
+Three attempts at the hold cells are recorded (top_18, top_18g, top_19); the target of 3,500 is missed by 682 in the best, top_19, whose port register branches (`TOP_PORT_BRANCHES = 1`) also put the `scan_in` port registers inside the window, but which is not yet through its last ECO and sign-off.
+Release 1.1 is not released.
+Open for 1.1: the long clock leaf (a split at the tree stage), the choice between top_18 and top_19 and the sign-off of the one taken, the hold cells (pending after three attempts), the short-net estimate of the ECO (not corrected), `make top-analyses` on the 1.1 layout, and the release run from a clean checkout with its hand-off.
 
 ## RTL freeze
 
