@@ -26,7 +26,7 @@ It stops if a final database is missing rather than start a build.
    * - ``mvu_top.lef``
      - abstract from ``write_abstract_lef``, with every signal and supply pin. M1 to M7 are blocked whole. M8 and M9 keep their real shapes, the M9 straps being the supply pins
    * - ``mvu_top_ss.lib``, ``mvu_top_ff.lib``
-     - timing models from ``write_timing_model`` on the final database and its SPEF, one corner a session, in mode ``func``, with the SDC read without driving cells. The clock's insertion is in every arc and in ``min_clock_tree_path`` and ``max_clock_tree_path``. The tile's are the measured views that the top was built with
+     - timing models measured on the final database and its SPEF by the same writer as the tile's views (``flow/views_liberty.tcl``), one corner a session, in mode ``func``, with the SDC read without driving cells: ``write_timing_model`` gives the arcs and axes, and every register output arc gets an early and a late table and every check a value measured from the port. The clock's insertion is in every arc and in ``min_clock_tree_path`` and ``max_clock_tree_path``. The tile's are the measured views that the top was built with. Up to release 1.0 the top's were ``write_timing_model``'s own, one late table an arc
    * - ``mvu_top.v``, ``mvu_top_pwr.v``
      - gate-level netlist without supply pins (taps and fill removed), and with them (taps and fill kept, for LVS)
    * - ``mvu_top.spef``
@@ -58,8 +58,8 @@ The report then gives, for every port, the setup and hold slack through the Libe
 The GDS is read by KLayout and held to the LEF's outline.
 The tile's LEF and Liberty must also be identical to the views that the top was built with.
 
-Both levels' views were read back this way on the final databases of runs tile_10 and top_14, and the check passed.
-Through the top's Liberty, input hold reads 21.5 to 50.0 ps better than on the routed top at SS (13.6 to 30.8 ps at FF), and output setup up to 69.1 ps worse (40.4 ps at FF), so the chip should time the macro's ports for hold from the netlist, SPEF and SDC.
+Both levels' views were read back this way on the final databases of runs tile_10 and top_14, and the check passed; for release 1.1's databases so far, tile_13 and top_18, it passed too (runs/top_18.rst).
+Through release 1.0's top Liberty, input hold reads 21.5 to 50.0 ps better than on the routed top at SS (13.6 to 30.8 ps at FF), and output setup up to 69.1 ps worse (40.4 ps at FF); through top_18's measured one, input hold reads -9.0 to +3.7 ps against the routed top at SS (-5.0 to +3.1 ps at FF). The chip should still time the macro's ports for hold from the netlist, SPEF and SDC.
 The SDC gave the flow's worst slacks exactly in both modes at both corners, and the LEF and both Liberty files were identical to the views that the top was built with.
 The tile's Liberty against the routed tile, model minus routed, in ps (tile_10):
 
@@ -83,8 +83,9 @@ The tile's Liberty against the routed tile, model minus routed, in ps (tile_10):
      - -8.1 to -6.5
 
 The tile's Liberty is measured on the routed tile with an early and a late table for each arc, so it errs on the safe side at its outputs.
-The top's comes from ``write_timing_model``, which takes every arc from the late analysis and gives each arc one table for setup and hold alike, so it is optimistic on input hold.
-A chip that times ``mvu_top`` by its Liberty should check hold at the macro's ports on the netlist and SPEF, or keep a margin there.
+Up to release 1.0 the top's came from ``write_timing_model``, which takes every arc from the late analysis and gives each arc one table for setup and hold alike, so it was optimistic on input hold (13.6 to 50.0 ps) and on ``ring_out``'s hold (267.6 to 370.5 ps, the gap between the latest path to ``ring_out``, from the ring register, and the earliest, from the ring's reset synchronizer through its gating).
+Since top_18 the top's is measured by the tile's writer: its input hold reads at most 3.7 ps better than the routed top (``wgt_valid``) and its outputs up to 45.5 ps worse (``scan_out[0]``), so ``scan_out[0]``'s hold at SS reads -3.6 ps through the model against +41.9 ps routed (runs/top_18.rst).
+A chip that times ``mvu_top`` by its Liberty should still check hold at the macro's ports on the netlist and SPEF, or keep a margin of 4 ps there.
 The model also cannot hold ``rst_n``'s bound of one core period, which ignores clock latency, so the chip must constrain ``rst_n`` itself as an asynchronous input, as the hand-off SDC does.
 The same comparison of the top is written into ``handoff_check.rpt``.
 
@@ -297,5 +298,5 @@ Each of these stands open in the sign-off's pending list, from run top_14:
 The hand-off itself has these limits:
 
 - One SPEF serves both corners, because the kit has a single set of extraction rules.
-- The Liberty models are written in mode ``func`` only. The tile's has an early and a late table for each arc, measured on the routed tile; the top's comes from ``write_timing_model`` and takes its hold arcs from the late analysis (see Read-back).
+- The Liberty models are written in mode ``func`` only. The tile's has an early and a late table for each arc, measured on the routed tile; the top's is measured by the same writer since top_18 (see Read-back).
 - The SRAM has a typical timing view only, so every figure on an SRAM path is an estimate.

@@ -266,3 +266,41 @@ Sign-off of the 1.1 top
 - ``drc``: M4.S.2 markers inside the SRAM abstracts, open on the tool row.
 - Passing: slack (setup +7.9 ps at SS; hold +4.1 ps at FF in ``func`` and +7.0 ps in ``shift``), electrical limits, IR (0.515% on VDD, 0.704% on VSS), power (180.8 mW at TT on the workload), LVS, routing, placement, corners, the benches, coverage and mutants.
 - ``--record`` wrote the run's 15 figures to ``runs/signoff.csv`` (die 116,016 um2, cell area 3,349.8 um2, wire 583,442 um).
+
+Own checks on the final database (``make -o build/mvu_top/6_3_eco.odb CHECK_THREADS=4`` each):
+
+- ``check-top-floorplan``: ``check_top_floorplan: 25 passed, 0 failed``.
+- ``check-hold-cells``: ``HOLD_CELLS FAIL: 4383 hold cells of 22295 cells (19.7%), target at most 3500`` (pending).
+- ``check-scan-shift-top``: ``SCAN_SHIFT PASS: 140 chains, 824 cycles at 10 ns, 880 clock gates held closed, scan_en held 6 periods, seed 1``.
+- ``check-vt-mix-top``: ``VT_MIX PASS: SLVT 0.08% of 22397 cells, limit 35.00%``.
+- ``port-clock``: ``PORT_CLOCK FAIL: 60 of 853 port registers beyond 58.8 ps of the mean``, offsets -51.4 to +61.9 ps, mean insertion 645.7 ps and latest 698.2 ps (pending).
+- ``flat-timing``: ``FLAT_TIMING PASS`` at SS and FF in ``func`` and ``shift``, and ``ACCUMULATE_LOOP PASS at SS in func``.
+- ``check-sram-power`` and ``check-sram-markers`` pass (every M4.S.2 marker inside one SRAM's abstract).
+
+Hand-off views
+--------------
+
+``make -o build/mvu_top/6_3_eco.odb HANDOFF_THREADS=2 HANDOFF_TOP_RUN=top_18 HANDOFF_TILE_RUN=tile_13 handoff`` wrote both levels' views (31 files in the manifest) and read each back: ``HANDOFF_CHECK PASS: mvu_tile mvu_top``.
+The hand-off SDC gives the flow's worst slacks exactly in both modes at both corners, and the tile's LEF and Liberty are identical to the views that the top was built with.
+The top's Liberty now comes from the tile's measured writer (``flow/views_liberty.tcl``), with an early and a late table for every register output arc and the checks measured from the ports. Against the routed top at its ports, model minus routed (ps)::
+
+    corner  check         ports  from                    to
+    SS      input setup    535   -0.3 (wgt_valid)        +689.4 (rst_n)
+    SS      input hold     534   -9.0 (ring_in)          +3.7 (wgt_valid)
+    SS      output setup   299   -46.9 (scan_out[0])     -17.4 (ring_out)
+    SS      output hold    299   -45.5 (scan_out[0])     +1.3 (scan_out[139])
+    FF      input setup    535   -1.5 (wgt_valid)        +439.8 (rst_n)
+    FF      input hold     534   -5.0 (ring_in)          +3.1 (wgt_valid)
+    FF      output setup   299   -28.9 (scan_out[0])     -11.0 (res_valid)
+    FF      output hold    299   -28.4 (scan_out[0])     -3.8 (scan_out[139])
+
+Release 1.0's model (``write_timing_model``, top_14) read input hold 13.6 to 50.0 ps and ``ring_out`` hold 267.6 to 370.5 ps better than the routed top.
+Input hold through the new model is at most 3.7 ps better than routed (``wgt_valid`` at SS, 3.1 ps at FF), so the aim of a model no better than the routed top is met within 3.7 ps, not exactly; why that one port reads better was not traced.
+``rst_n`` stands apart as before: the model cannot carry the reset's bound of one core period.
+The outputs read up to 45.5 ps worse through the model than routed (``scan_out[0]``), which is on the safe side and was not traced; ``scan_out[0]``'s hold through the model at SS is -3.6 ps, where the routed top has +41.9 ps, so a chip would see a false hold miss there at SS.
+
+Why ``ring_out`` read better through release 1.0's model, traced by ``report_checks -to ring_out`` on this layout at both corners:
+``ring_out`` is ``u_ring.ring_word_q[0]`` gated by the ring's synchronized reset.
+Its latest path starts at ``ring_word_q[0]``, whose leaf the ``ring_clk`` tree reaches at 328.6 ps at SS, and arrives at 653.1 ps; its earliest starts at the reset synchronizer's output ``u_ring.u_reset_sync.synced_n``, clocked at 186.1 ps, and arrives through the gating at 395.1 ps (FF: 434.2 and 226.8 ps).
+``write_timing_model`` writes one table an arc from the late analysis, so its hold check at ``ring_out`` took the latest path, 258 ps (SS) and 207 ps (FF) after the earliest, which matches the 267.6 to 370.5 ps of release 1.0's layout in size.
+The early table of the measured writer takes the earliest path: ``ring_out``'s hold through the new model reads -7.0 ps at FF where the routed top reads +4.1 ps.

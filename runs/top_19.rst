@@ -157,5 +157,19 @@ top_18 read -20.7 ps and -54.7 ps at FF before its ECO, and 4,374 hold cells aft
 The ECO repaired 53 slew misses, 7 setup endpoints (14 Vt swaps) and 732 hold endpoints, and its route from the guides took 60 minutes with 0 violations.
 ``make check-hold-cells`` on the ECO's database (``TOP_DB=.../6_1_eco.odb``) counts ``HOLD_CELLS FAIL: 4182 hold cells of 22222 cells (18.8%), target at most 3500``.
 
-So the third attempt takes the routed top 192 hold cells below top_18 and its ``scan_in`` port registers into the sign-off window at global route, and the target of 3,500 is still missed by 682.
+So after its first ECO the third attempt holds 192 hold cells fewer than top_18 and its ``scan_in`` port registers lay inside the sign-off window at global route, and the target of 3,500 is still missed by 682.
 What is left is in the input ports behind the two port gates (1,662 at global route) and in the weight SRAMs' write data (429), and moving the port gates earlier only moves hold cells to the registers behind them, whose launched hold already misses before any repair.
+
+Last ECO and final database
+---------------------------
+
+The chain went on with ``make THREADS=6 top-final top-gds`` and this commit's last ECO (clock drivers resized above 58 ps at SS, route from the guides).
+The last ECO resized eleven clock drivers in its first pass and the four SRAM-pair leaves again in its second, made 14 Vt swaps, two upsizes and 21 hold buffers, and placed setup at +24.9 ps and hold at +10.1 ps at FF.
+Its route from the guides took 63 minutes with 0 violations, but its extraction reads setup -22.9 ps at SS (hold +6.6 ps at FF), and the final database -33.8 ps: a route of every net from the guides moved setup by 47.8 ps, three times the last ECO's setup margin.
+The final database holds 4,203 hold cells (``make check-hold-cells``: ``HOLD_CELLS FAIL: 4203 hold cells of 22255 cells (18.9%), target at most 3500``), against top_18's 4,383.
+So top_19 misses setup as it stands; a last ECO that routes every net again cannot promise to converge, since each such route moves the slack it repairs.
+
+Sign-off of top_19's final database (``signoff run signoff/mvu_top.toml -j 9`` in its worktree, whose pending list and record are this run's parent's):
+
+- ``slack`` fails on one endpoint: setup -7.0 ps at SS in ``func``, ``res_ready`` to ``result_flags[3]``; the flow's own report of the same database reads -33.8 ps, which was not traced.
+- ``clocks`` passes, 16 of 16: the ``scan_in`` port registers are inside the window, and no clock pin exceeds 60 ps of slew at TT.
