@@ -68,8 +68,10 @@ TOP_PORT_SKEW ?= 20
 # SS), less a few ps for the detailed route's shift
 TOP_PORT_INPUT_EARLY ?= 25
 # input port registers that the tree leaves late of their aim move to clock
-# branches of their own (flow/top_port_gates.tcl, top_19) with 1
-TOP_PORT_BRANCHES ?= 0
+# branches of their own (flow/top_port_gates.tcl) with 1. top_19 so put the 60
+# scan_in port registers that top_18 (0) left 61.9 ps late inside sign-off's
+# window, and its clock pin slew passes at TT where top_18's did not.
+TOP_PORT_BRANCHES ?= 1
 # least hold slack at FF (ps), before hold repair, that an input port register
 # moved onto its own branch leaves on the paths that it launches
 TOP_PORT_FOLLOWER_MARGIN ?= 10
@@ -160,7 +162,7 @@ define top_stage
 endef
 
 .PHONY: synth-top top-floorplan top-pins top-pdn top-place top-congestion top-power-sources top-image \
-	top-cts top-grt top-route top-eco top-reroute top-final top-gds top-routed-image top top-hold-groups
+	top-cts top-grt top-route top-eco top-reroute top-last-eco top-swap top-final top-gds top-routed-image top top-hold-groups
 
 top-floorplan: $(TOP_DIR)/2_1_floorplan.odb
 top-pins: $(TOP_DIR)/2_2_pins.odb
@@ -175,6 +177,7 @@ top-route: $(TOP_DIR)/6_route.odb
 top-eco: $(TOP_DIR)/6_1_eco.odb
 top-reroute: $(TOP_DIR)/6_2_reroute.odb
 top-last-eco: $(TOP_DIR)/6_3_eco.odb
+top-swap: $(TOP_DIR)/6_4_swap.odb
 top-final: $(TOP_DIR)/final.odb
 top-gds: $(TOP_DIR)/final.gds
 top-routed-image: runs/top_routed.png
@@ -340,13 +343,34 @@ $(TOP_DIR)/6_3_eco.odb: $(TOP_DIR)/stamps/6_3_eco
 		TOP_LAST_ECO_SETUP_MARGIN=$(TOP_LAST_ECO_SETUP_MARGIN) TOP_LAST_ECO_CLOCK_SLEW=$(TOP_LAST_ECO_CLOCK_SLEW) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules)
 	@grep -H '_wns_' $(TOP_REPORTS)/6_3_*eco*.txt
 
+# threshold-voltage swaps on the last ECO's route, which change no wire
+# (flow/top_eco_swap.tcl): setup at SS in mode func, then hold at FF in both modes
+# setup slack (ps) that the swaps aim for at SS, on the route's own extraction
+TOP_SWAP_SETUP_MARGIN ?= 10
+# hold slack (ps) at SS through a cell, under which its swap is put back
+TOP_SWAP_HOLD_SCREEN ?= 30
+# most swaps
+TOP_SWAP_LIMIT ?= 200
+$(TOP_DIR)/stamps/6_4_swap: $(TOP_DIR)/6_3_eco.odb
+$(TOP_DIR)/stamps/6_4_swap: STAMP_INPUTS = $(TOP_DIR)/6_3_eco.odb $(TOP_DIR)/6_3_eco.spef flow/top_eco_swap.tcl flow/constraints.tcl \
+	$(TOP_SDC) $(TILE_LIB_SS) $(TILE_LIB_FF)
+$(TOP_DIR)/stamps/6_4_swap: STAMP_SETTINGS = $(TOP_SWAP_SETUP_MARGIN) $(TOP_SWAP_HOLD_SCREEN) $(TOP_SWAP_LIMIT) $(TOP_LAST_ECO_HOLD_MARGIN)
+$(TOP_DIR)/6_4_swap.odb: $(TOP_DIR)/stamps/6_4_swap
+	@rm -f $(TOP_REPORTS)/6_4_swaps.txt
+	$(call top_stage,top_eco_swap,6_4_swap_setup,SIGNOFF_MODE=func SWAP_PHASE=setup TOP_SWAP_SETUP_MARGIN=$(TOP_SWAP_SETUP_MARGIN) \
+		TOP_SWAP_HOLD_SCREEN=$(TOP_SWAP_HOLD_SCREEN) TOP_SWAP_LIMIT=$(TOP_SWAP_LIMIT))
+	$(call top_stage,top_eco_swap,6_4_swap_hold_func,SIGNOFF_MODE=func SWAP_PHASE=hold TOP_LAST_ECO_HOLD_MARGIN=$(TOP_LAST_ECO_HOLD_MARGIN))
+	$(call top_stage,top_eco_swap,6_4_swap_hold_shift,SIGNOFF_MODE=shift SWAP_PHASE=hold SWAP_WRITE=1 TOP_LAST_ECO_HOLD_MARGIN=$(TOP_LAST_ECO_HOLD_MARGIN))
+	@cat $(TOP_REPORTS)/6_4_swap_setup_func.txt | tail -1
+	@wc -l < $(TOP_REPORTS)/6_4_swaps.txt | sed 's/^/swaps kept: /'
+
 # fill, final database, DEF, netlist and SPEF, and timing on the extraction
 TOP_FINAL := $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef
-$(TOP_DIR)/stamps/7_final: $(TOP_DIR)/6_3_eco.odb
-$(TOP_DIR)/stamps/7_final: STAMP_INPUTS = $(TOP_DIR)/6_3_eco.odb flow/finish.tcl $(TOP_TIMING_SCRIPTS)
+$(TOP_DIR)/stamps/7_final: $(TOP_DIR)/6_4_swap.odb
+$(TOP_DIR)/stamps/7_final: STAMP_INPUTS = $(TOP_DIR)/6_4_swap.odb flow/finish.tcl $(TOP_TIMING_SCRIPTS)
 $(TOP_DIR)/stamps/7_final: STAMP_SETTINGS = $(TOP_FILL)
 $(TOP_FINAL) &: $(TOP_DIR)/stamps/7_final
-	$(call top_stage,finish,7_final,LEVEL=top IN_DB=$(TOP_DIR)/6_3_eco.odb OUT_DB=$(TOP_DIR)/final.odb \
+	$(call top_stage,finish,7_final,LEVEL=top IN_DB=$(TOP_DIR)/6_4_swap.odb OUT_DB=$(TOP_DIR)/final.odb \
 		OUT_DEF=$(TOP_DIR)/final.def OUT_NETLIST=$(TOP_DIR)/final.v OUT_SPEF=$(TOP_DIR)/final.spef \
 		SDC=$(TOP_SDC) REPORT_DIR=$(TOP_REPORTS) FILL_CELLS='$(TOP_FILL)' RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules)
 	$(call top_stage,top_report,7_report_func,SIGNOFF_MODE=func REPORT_STAGE=final REPORT_PARASITICS=$(TOP_DIR)/final.spef)

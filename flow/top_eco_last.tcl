@@ -144,7 +144,9 @@ if {$hold < 0 || $setup < 0 || $slew || $clock} {
     write_db $::env(TOP_DIR)/6_3_eco.odb
     read_extraction $::env(TOP_DIR)/6_3_eco.odb $::env(TOP_DIR)/6_3_eco.spef
 } else {
+    # the swap stage reads this stage's database and extraction
     file copy -force $::env(TOP_DIR)/6_2_reroute.odb $::env(TOP_DIR)/6_3_eco.odb
+    file copy -force $::env(TOP_DIR)/6_3_reroute.spef $::env(TOP_DIR)/6_3_eco.spef
 }
 set stage 6_3_eco
 source $::env(FLOW_DIR)/timing.tcl

@@ -121,7 +121,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the model's self-c
 | `make tile-route` | tile clock tree, routing, cleanup, fill and GDS |
 | `make tile-views` | the tile's LEF and its Liberty at SS, FF and TT, each from a session of its own |
 | `make synth-top`, `make top-place`, `make top-cts`, `make top-grt` | top synthesis, placement, clock tree, tile clock balance and global route (`build/mvu_top/`) |
-| `make top-route`, `make top-eco`, `make top-reroute`, `make top-last-eco`, `make top-final`, `make top-gds` | top detailed route, timing ECO on the route's extraction (the repairs estimate only the nets they change; the route then starts again from the guides, or with `TOP_ECO_ROUTE=incremental` keeps every untouched wire), a whole reroute from the guides where the ECO's route left violations, a last ECO that repairs what still misses and routes only the touched nets, fill, extraction and GDS; `TOP_CLK_EDGE=north` puts the `clk` pin at the middle of the north edge |
+| `make top-route`, `make top-eco`, `make top-reroute`, `make top-last-eco`, `make top-swap`, `make top-final`, `make top-gds` | top detailed route, timing ECO on the route's extraction (the repairs estimate only the nets they change; the route then starts again from the guides, or with `TOP_ECO_ROUTE=incremental` keeps every untouched wire), a whole reroute from the guides where the ECO's route left violations, a last ECO that repairs what still misses and routes again from the guides, threshold-voltage swaps on setup paths that change no wire (one corner and mode a session, as sign-off reads them), fill, extraction and GDS; `TOP_CLK_EDGE=north` puts the `clk` pin at the middle of the north edge |
 | `scripts/xcheck.sh` | four-state reset check of the top in Icarus |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC by mode, scan description) with a manifest, read back once in a fresh session (`build/handoff/`) |
 | `make top-hold-correlation` | hold at global route against the route's extraction, endpoint by endpoint, by group and by tile (`build/mvu_top/hold_correlation/`) |
