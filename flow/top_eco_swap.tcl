@@ -43,9 +43,15 @@ foreach lib [concat $::env(LIBS_${corner}_LVT) $::env(LIBS_${corner}_SLVT)] {
 }
 read_liberty $::env(SRAM_LIB)
 read_liberty $::env(TILE_LIB_$corner)
+# The extraction comes before the SDC, as in sign-off: the SDC counts the port
+# budgets from the register nearest the mean clock arrival (at_mean_arrival),
+# which it finds when it is read. Read before the extraction, it took
+# column_pre_data[30] on top_19 (712.5 ps late at SS, where sign-off's
+# scan_out[74] reads 685.7 ps), so that input paths read 26.8 ps worse than in
+# sign-off and output paths as much better.
+read_spef $::env(TOP_DIR)/6_3_eco.spef
 set ::clock_tree_built 1
 read_constraints $::env(TOP_SDC) $::env(TOP_REPORTS)/6_4_check_sdc_${phase}_$mode.txt
-read_spef $::env(TOP_DIR)/6_3_eco.spef
 
 set report [open $::env(TOP_REPORTS)/6_4_swap_${phase}_$mode.txt w]
 proc note {text} {
