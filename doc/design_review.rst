@@ -148,8 +148,8 @@ These cases were found while closing the top, each in a run's reports, and were 
    * - C13
      - after the ECO's route from the guides the worst endpoint, tile 7's read data into its tile, lost 13.3 ps at a 10 ps hold margin (top_13) and 18.2 ps at 15 ps (top_14), while that tile's clock pin moved by under 1 ps; the wider margin took about 1,000 more hold cells and ended at -3.2 ps as before. Over the ECO's 4,259 hold-cell nets the placement estimate is close (extracted wire capacitance 0.968 of it), but on that path it reads the read register's and the hold cell's short output nets 1.8 to 1.9 fF heavier than routed, and the data 13.4 ps later, which the session counted as hold margin
      - minor
-     - a last ECO (``make top-last-eco``) repairs what the route leaves to a 10 ps hold margin; top_13's at 3 ps let its own route move a neighbour 3.1 ps past zero. Up to release 1.0 it routed only its touched nets, every other wire kept; since top_18, whose 16 touched nets ended with 746 violations in the router's ECO mode, it routes from the guides as the first ECO does, with a 15 ps setup margin. A correction of the estimate for short nets was not tried
-     - top_14: 37 hold cells, 73 nets routed in 24 minutes, hold +7.7 ps at FF in its extraction and +4.3 ps in sign-off (``shift``); SIGNOFF OPEN with slack passing. top_18: routed from the guides with 0 violations in 42 to 45 minutes, setup +7.9 ps and hold +7.0 ps at FF on its extraction (runs/top_18.rst)
+     - a last ECO (``make top-last-eco``) repairs what the route leaves to a 10 ps hold margin; top_13's at 3 ps let its own route move a neighbour 3.1 ps past zero. Up to release 1.0 it routed only its touched nets, every other wire kept; since top_18, whose 16 touched nets ended with 746 violations in the router's ECO mode, it routes from the guides as the first ECO does, with a 15 ps setup margin. That route moved top_19's setup by 47.8 ps, so since top_20 a swap stage behind it (``make top-swap``) mends setup with SLVT twins, which change no wire, one corner and mode a session with the extraction read before the SDC, as sign-off reads them. A correction of the estimate for short nets was not tried
+     - top_14: 37 hold cells, 73 nets routed in 24 minutes, hold +7.7 ps at FF in its extraction and +4.3 ps in sign-off (``shift``); SIGNOFF OPEN with slack passing. top_18: routed from the guides with 0 violations in 42 to 45 minutes, setup +7.9 ps and hold +7.0 ps at FF on its extraction (runs/top_18.rst). top_20: 3 swaps took sign-off's setup from -7.0 to +11.2 ps with hold unchanged at +6.6 ps (registers) and +5.6 ps (``ring_out``) at FF (runs/top_20.rst)
    * - A1
      - the 1.1 plan sizes the tile core at 70% while the specification gives a starting utilization of 62%, and the floorplan check holds the tile to 62% within one point, so the new outline fails the project's own check and its relation to the specification is unstated
      - serious
@@ -164,7 +164,7 @@ These cases were found while closing the top, each in a run's reports, and were 
      - removing every input-port and scan hold cell still leaves 6,982 - 1,786 - 1,153 = 4,043, over the 3,500 target; the ECO's 2,165 come from its 15 ps margin and the short-net estimate, not from leaf clock layers
      - serious
      - each group has its cause and fix: chains ordered by clock leaf, input port registers aimed early, the ECO's margin back to 10 ps with the last ECO behind it; input port registers that the tree leaves late on clock branches of their own, bounded by the hold of the paths that they launch (``TOP_PORT_BRANCHES``, top_19); the short-net estimate is not yet corrected; the target is still missed after three attempts and stays pending
-     - ``make top-hold-groups`` at global route, against 1.0's 4,799 (top_11d): top_18, 3,801 (scan 1,153 to 227, top internal 1,303 to 1,192, SRAM to tile 239 to 45, input ports 1,786 to 2,104); top_17 on the overflowing spine, 5,934; top_18g (the weight port gate on an early branch), 3,540; top_19, 3,554. ``make check-hold-cells`` routed: top_18, 4,383; top_19, 4,203 (runs/top_18.rst, runs/top_19.rst)
+     - ``make top-hold-groups`` at global route, against 1.0's 4,799 (top_11d): top_18, 3,801 (scan 1,153 to 227, top internal 1,303 to 1,192, SRAM to tile 239 to 45, input ports 1,786 to 2,104); top_17 on the overflowing spine, 5,934; top_18g (the weight port gate on an early branch), 3,540; top_19, 3,554. ``make check-hold-cells`` routed: top_18, 4,383; top_19 and top_20 (its layout after the swap stage), 4,203 (runs/top_18.rst, runs/top_19.rst, runs/top_20.rst)
    * - A4
      - movable cells at 70.4% of the free core exceed a placement density of 0.70, so the global placer stops (GPL-0302), and lane regions at 0.70 are no denser than the tile around them
      - minor
@@ -179,4 +179,4 @@ These cases were found while closing the top, each in a run's reports, and were 
      - the sign-off window is 58.8 ps about the mean, but the port branch is balanced only within about 30 ps, so an aim 58.8 ps early puts some port registers outside it; and a register fed one to one by an input port register loses hold if it stays on the main tree
      - minor
      - the aim is 25 ps early, inside the window less the branch's spread, and a register fed one to one goes on its port register's leaf when both share a clock gate (a leaf's registers all take its gate's enable, so ``split_data_q`` under its own gate cannot)
-     - top_18: one follower moved; the aim is not reached, since no leaf near the west edge arrives that early, and the input ports keep 2,104 hold cells at global route; routed, ``make port-clock`` and sign-off's clocks check fail on 60 ``scan_in_port_q`` registers at +61 ps (late, not early), which the balance stage found no earlier net for, and resizing their leaves in the last ECO made them later. top_19's branches put them from -33.0 to +16.8 ps at global route, where ``make port-clock`` passes (runs/top_19.rst)
+     - top_18: one follower moved; the aim is not reached, since no leaf near the west edge arrives that early, and the input ports keep 2,104 hold cells at global route; routed, ``make port-clock`` and sign-off's clocks check fail on 60 ``scan_in_port_q`` registers at +61 ps (late, not early), which the balance stage found no earlier net for, and resizing their leaves in the last ECO made them later. top_19's branches put them from -33.0 to +16.8 ps at global route, where ``make port-clock`` passes (runs/top_19.rst); routed, in top_20 (top_19's layout), ``make port-clock`` passes on 853 port registers and sign-off's port skew reads 48.5 ps at SS, 0 of 852 over (runs/top_20.rst)

@@ -171,5 +171,5 @@ So top_19 misses setup as it stands; a last ECO that routes every net again cann
 
 Sign-off of top_19's final database (``signoff run signoff/mvu_top.toml -j 9`` in its worktree, whose pending list and record are this run's parent's):
 
-- ``slack`` fails on one endpoint: setup -7.0 ps at SS in ``func``, ``res_ready`` to ``result_flags[3]``; the flow's own report of the same database reads -33.8 ps, which was not traced.
+- ``slack`` fails on one endpoint: setup -7.0 ps at SS in ``func``, ``res_ready`` to ``result_flags[3]``; the flow's own report of the same database reads -33.8 ps, because its session reads the SDC before the extraction and so counts the input budgets from another register (traced in runs/top_20.rst).
 - ``clocks`` passes, 16 of 16: the ``scan_in`` port registers are inside the window, and no clock pin exceeds 60 ps of slew at TT.

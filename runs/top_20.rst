@@ -1,0 +1,58 @@
+top_20: top_19's last ECO through a swap stage that changes no wire
+===================================================================
+
+top_19's last ECO placed setup at +24.9 ps, and its route of every net from the guides left -22.9 ps on its extraction and -7.0 ps in sign-off, on one endpoint (``res_ready`` to ``result_flags[3]``).
+A further ECO of the same kind would route every net again and move other paths.
+top_20 is top_19's last-ECO database (``6_3_eco.odb`` with its extraction ``6_3_eco.spef``) taken through a new stage, ``make top-swap`` (``flow/top_eco_swap.tcl``), and then through ``make top-final top-gds`` and sign-off.
+Nothing before the last ECO was made again: the stages ran in top_19's worktree with the new stage added to its ``flow/top.mk``, as ``make THREADS=4 -o build/mvu_top/6_3_eco.odb -o build/mvu_tile/final.gds top-final top-gds``.
+The tile is tile_13.
+
+The swap stage
+--------------
+
+The stage gives cells on the worst setup paths their SLVT twins.
+A twin has the same footprint and pin shapes, so the route and its extraction stay exactly as they are, and the next extraction reads what the swaps did.
+Each of its three sessions loads one corner and one mode, as sign-off reads them, with the SDC as sign-off reads it (``scan_en`` held by case analysis):
+
+- setup, SS, ``func``: while setup is under ``TOP_SWAP_SETUP_MARGIN`` (10 ps), the slowest cell of the worst path that has a twin, is not a hold buffer, a register, a clock gate or a clock cell, takes its twin; a swap that does not raise the path's endpoint, or after which the hold slack through the cell at SS falls under ``TOP_SWAP_HOLD_SCREEN`` (30 ps), is put back;
+- hold, FF, ``func`` and then ``shift``: the list is applied, and any swap after which the hold slack through the cell falls under the last ECO's hold margin (10 ps) and under its value before the swaps is taken off the list; the last session writes ``6_4_swap.odb``.
+
+The first version of the stage read the SDC before the extraction, and read -33.8 ps where sign-off had read -7.0 ps on the same database.
+The SDC counts the port budgets from the register nearest the mean clock arrival (``at_mean_arrival``), which it finds when it is read.
+Read before the extraction, it took ``column_pre_data[30]``, whose clock arrives 712.5 ps late at SS; with the extraction read first, as sign-off does, the register nearest the mean (643.8 ps at SS, over 4,370 registers) is ``scan_out[74]``, at 685.7 ps late.
+So every input path read 26.8 ps worse at SS in that session than in sign-off, and every output path as much better; that first version made 17 swaps for +10.3 ps, and its sign-off run was stopped once the cause was found.
+The stage now reads the extraction first, and its setup session then reads sign-off's -7.0 ps at the same endpoint::
+
+    setup at SS before the swaps: -7.0 ps at result_flags[3]$_SDFFE_PN0P_/D
+    place8455 BUFx3_ASAP7_75t_L to BUFx3_ASAP7_75t_SL: endpoint -7.0 to 12.6 ps, hold through it 276.3 ps at SS
+    place8437 BUFx3_ASAP7_75t_L to BUFx3_ASAP7_75t_SL: endpoint 0.6 to 21.8 ps, hold through it 251.7 ps at SS
+    place8459 BUFx5_ASAP7_75t_L to BUFx5_ASAP7_75t_SL: endpoint 1.1 to 12.0 ps, hold through it 122.3 ps at SS
+    setup at SS after 3 swaps: 11.2 ps at result_flags[0]$_SDFFE_PN0P_/D
+
+The three buffers drive the long nets from ``res_ready`` across the east end to the result flag registers.
+Both hold sessions kept all three: hold at FF reads +5.6 ps in ``func`` and +7.6 ps in ``shift`` before and after the swaps.
+
+The flow's other sessions (the ECOs, and the reports of each stage) still read the SDC before the extraction, and with both corners loaded.
+Their reference register is ``column_pre_data[30]`` at both corners; sign-off's is ``scan_out[74]`` at SS and ``tiles[9].u_wgt_mem.rdata[36]`` at FF, whose clock arrives 11.8 ps before ``column_pre_data[30]``'s at FF.
+So those sessions read input setup at SS 26.8 ps worse than sign-off and input hold at FF 11.8 ps better, and output paths the other way round.
+This explains the -33.8 ps that top_19's final report read where sign-off read -7.0 ps; the stages before the swap stage were not changed for it in release 1.1, since the swap stage now judges as sign-off does and the release rebuilds top_19's layout.
+
+Final database
+--------------
+
+The final database holds 22,357 cells, 3,368.5 um2 of cell area, and 0.2% SLVT.
+The flow's own final report reads setup -15.6 ps at SS in ``func`` (hold +27.6 ps at SS and +6.6 ps at FF), because its session reads the SDC before the extraction; sign-off reads +11.2 ps.
+
+Sign-off
+--------
+
+``signoff run signoff/mvu_top.toml -j 4 --out build/signoff_top --record`` (signoff 1.6d, 43 minutes beside the release run):
+
+- slack passes 36 of 36: setup +11.2 ps at SS in ``func`` (``res_ready`` to ``result_flags[0]``), output setup +14.3 ps (``res_valid``); hold +6.6 ps at FF in both modes (``tiles[7].u_wgt_mem.rdata[53]`` to the tile's ``wt_data[53]``), output hold +5.6 ps at FF (``ring_out``);
+- clocks: every measured item passes, port skew 48.5 ps at SS against 58.8 ps, 0 of 852 port registers over, and clock slew 50.7 ps at TT against 60 ps, 0 of 4,437 pins over; the check failed only on top_18's two pending rows for port skew and slew, under which nothing fails any more, so those rows and the port-clock row were taken off the pending list; ``signoff run --only clocks`` with the new list is in the next section;
+- drc stays open on its tool row: 718 M4.S.2 markers in the 240 windows that this run drew (top_14: 562 in 279 windows), tried again with signoff 1.6d;
+- power 181.9 mW at TT on the workload (top_18: 180.8 mW), IR drop 0.67% on VDD and 0.85% on VSS against 1.5% (top_18: 0.52% and 0.70%), both worst at the port branch buffers in the spine near x = 180 um;
+- every other check passes: size, structure, equivalence, crossings, design, bench, placement, gate-level simulation, parasitics, grid, electrical, corners, coverage, RTL, macros, exceptions, constrained, sdc, LVS, routing, mutants, levels and goals (die 116,016 um2 against 116,100 um2).
+
+The verdict line was ``SIGNOFF FAIL mvu_top (not signed off): 27 passed; failed: clocks; open: drc``, the failure being the two stale pending rows.
+runs/signoff.csv holds this run's figures.

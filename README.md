@@ -13,7 +13,7 @@ The `clk` insertion at the port registers, 669.0 ps against 400 ps, stays pendin
 Release 1.0 is commit `2888f0c` (tag `v1.0`): `make signoff` on a clean checkout rebuilt both levels in tile_12 and top_16 to tile_10's and top_14's layouts and sign-off figures, and `make handoff` wrote and read back the views (doc/release_1.0.rst, runs/release_1.0.rst).
 It rebuilds with `git checkout 2888f0c && make THREADS=10 CHECK_THREADS=4 signoff && make handoff` in a clean checkout, about four and a half hours; its sign-off configurations and the locked limits in that commit are the ones it is judged by.
 
-Release 1.1, area recovery at unchanged targets, is in progress on this branch (see "Release 1.1" below); the routed picture below is its top, top_18.
+Release 1.1, area recovery at unchanged targets, is in progress on this branch (see "Release 1.1" below); the routed picture below is its top, top_20.
 
 ![routed top](runs/top_routed.png)
 
@@ -61,21 +61,22 @@ The hold cells of the top are reduced at their causes: the top's chains are take
 | tile cells, routed | 26,131, 63.5% of the core | 26,181, 71.9% of the core | tile_13 |
 | tile setup / hold / loop (sign-off) | +141.4 / +3.9 / +169.2 ps | +93.2 / +6.5 / +167.6 ps | tile_13 |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS | tile_13 |
-| top outline | 576.288 x 231.660 um, 133,503 um2 | 515.214 x 225.180 um, 116,016 um2 (target at most 116,100) | top_18 |
-| top cells, routed | 25,341 (top_14) | 22,397 of its own, 3,349.8 um2 | top_18 |
-| top hold cells | 4,799 at global route (top_11d), 6,982 routed (top_14) | 3,801 at global route, 4,383 routed (target at most 3,500); top_19: 3,554 at global route, 4,203 routed | top_18, top_19 |
-| top setup at SS / hold at FF (sign-off) | +17.2 / +4.3 ps (top_14) | +7.9 / +4.1 ps (`func`), +7.0 ps (`shift`) | top_18 sign-off |
-| top power at TT / static IR drop | 181.3 mW / 0.71% | 180.8 mW / 0.70% (VSS), 0.52% (VDD) | top_18 sign-off |
-| top clock slew at TT | at most 60 ps, passing | 60.6 ps on 4 of 4,437 clock pins (one long leaf) | top_18 sign-off |
-| port register offset from the mean, routed, SS | within 58.8 ps (top_14) | 60 `scan_in_port_q` at +61.9 ps, late of the window; top_19 puts them from -33.0 to +16.8 ps at global route | top_18, top_19 |
-| `clk` at the port registers, SS | 728.7 ps at global route, 669.0 ps routed | 694.3 ps at global route, 645.7 ps routed | top_15a, top_14, top_18 |
+| top outline | 576.288 x 231.660 um, 133,503 um2 | 515.214 x 225.180 um, 116,016 um2 (target at most 116,100) | top_18, top_20 |
+| top cells, routed | 25,341 (top_14) | 22,357 of its own, 3,368.5 um2 | top_20 |
+| top hold cells | 4,799 at global route (top_11d), 6,982 routed (top_14) | 3,554 at global route, 4,203 routed (target at most 3,500, pending after three attempts; top_18: 3,801 and 4,383) | top_19, top_20 |
+| top setup at SS / hold at FF (sign-off) | +17.2 / +4.3 ps (top_14) | +11.2 / +5.6 ps (`func`, at `ring_out`), +6.6 ps (`shift`) | top_20 sign-off |
+| top power at TT / static IR drop | 181.3 mW / 0.71% | 181.9 mW / 0.85% (VSS), 0.67% (VDD) | top_20 sign-off |
+| top clock slew at TT | at most 60 ps, passing | 50.7 ps, 0 of 4,437 clock pins over (top_18: 60.6 ps on one long leaf) | top_20 sign-off |
+| port register offset from the mean, routed, SS | within 58.8 ps (top_14) | within 58.8 ps, 48.5 ps in sign-off (PORT_CLOCK PASS; top_18: 60 `scan_in_port_q` at +61.9 ps) | top_20 |
+| `clk` at the port registers, SS | 728.7 ps at global route, 669.0 ps routed | 685.7 ps at global route, 656.2 ps routed | top_15a, top_14, top_19, top_20 |
 | top hand-off Liberty | `write_timing_model`, one late table an arc: input hold 13.6 to 50.0 ps and `ring_out` hold 267.6 to 370.5 ps better than routed | measured early and late tables (`flow/views_liberty.tcl`): input hold -9.0 to +3.7 ps and `ring_out` hold 11 ps worse than routed; `make handoff` read-back passes | top_14, top_18 |
 
-The 1.1 top (top_18) is routed to GDS: its last ECO now routes from the guides (the router's ECO mode left 746 violations) and resizes clock drivers whose clock pins see more than 58 ps of slew at SS.
-Its whole `signoff run` ends SIGNOFF FAIL on one check, clocks: 4 clock pins at 60.6 ps of slew at TT on one long leaf of the activation split gate, which resizing cannot mend, and the 60 late `scan_in` port registers (pending); drc stays open on its tool row, and every other check passes.
-Three attempts at the hold cells are recorded (top_18, top_18g, top_19); the target of 3,500 is missed by 703 in the best, top_19 (4,203 routed), whose port register branches (`TOP_PORT_BRANCHES = 1`) also put the `scan_in` port registers inside the window at global route; its last ECO's route from the guides moved setup from +24.9 to -22.9 ps, and sign-off of its final database passes clocks (port skew and slew) but misses setup by 7.0 ps on one endpoint (`res_ready` to `result_flags[3]`).
+The 1.1 top is routed to GDS in top_18 and top_19, whose last ECO routes from the guides (the router's ECO mode left 746 violations) and resizes clock drivers whose clock pins see more than 58 ps of slew at SS.
+top_18 failed sign-off on clock slew (4 pins at 60.6 ps at TT on one long leaf) and on 60 late `scan_in` port registers; top_19, whose late input port registers take clock branches of their own (`TOP_PORT_BRANCHES = 1`, now the default), passes both, but its last ECO's route moved setup from +24.9 to -22.9 ps and sign-off read -7.0 ps on one endpoint.
+A swap stage behind the last ECO (`make top-swap`) now mends setup with SLVT twins, which change no wire, judged one corner and mode a session as sign-off reads them: on top_19's database (top_20) three swaps took sign-off's setup to +11.2 ps with hold unchanged, and every check of `signoff run` passes but drc, open on its tool row (runs/top_20.rst).
+Three attempts at the hold cells are recorded (top_18, top_18g, top_19); the target of 3,500 is missed by 703 in the best, top_19 and top_20 (4,203 routed), and is pending.
 Release 1.1 is not released.
-Open for 1.1: taking top_19's flow (`TOP_PORT_BRANCHES = 1`), whose sign-off misses only those 7.0 ps, or splitting top_18's long clock leaf at the tree stage; a last ECO whose route keeps the slack it repairs (the router's ECO mode left violations, a route from the guides moves slack by up to 48 ps), the sign-off of the top, the hold cells (pending after three attempts), the short-net estimate of the ECO (not corrected), `make top-analyses` on the 1.1 layout, and the release run from a clean checkout with its hand-off.
+Open for 1.1: the hold cells (pending after three attempts), the short-net estimate of the ECO (not corrected), the flow's sessions before the swap stage, which read the SDC before the extraction and so count the port budgets from another register than sign-off (input setup at SS 26.8 ps worse, input hold at FF 11.8 ps better than sign-off reads on top_19), and the release run from a clean checkout with its hand-off.
 
 ## RTL freeze
 
