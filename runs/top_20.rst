@@ -49,10 +49,35 @@ Sign-off
 ``signoff run signoff/mvu_top.toml -j 4 --out build/signoff_top --record`` (signoff 1.6d, 43 minutes beside the release run):
 
 - slack passes 36 of 36: setup +11.2 ps at SS in ``func`` (``res_ready`` to ``result_flags[0]``), output setup +14.3 ps (``res_valid``); hold +6.6 ps at FF in both modes (``tiles[7].u_wgt_mem.rdata[53]`` to the tile's ``wt_data[53]``), output hold +5.6 ps at FF (``ring_out``);
-- clocks: every measured item passes, port skew 48.5 ps at SS against 58.8 ps, 0 of 852 port registers over, and clock slew 50.7 ps at TT against 60 ps, 0 of 4,437 pins over; the check failed only on top_18's two pending rows for port skew and slew, under which nothing fails any more, so those rows and the port-clock row were taken off the pending list; ``signoff run --only clocks`` with the new list is in the next section;
+- clocks: every measured item passes, port skew 48.5 ps at SS against 58.8 ps, 0 of 852 port registers over, and clock slew 50.7 ps at TT against 60 ps, 0 of 4,437 pins over; the check failed only on top_18's two pending rows for port skew and slew, under which nothing fails any more, so those rows and the port-clock row were taken off the pending list; ``signoff run signoff/mvu_top.toml -j 2 --only clocks --out build/signoff_clocks20`` with the new list then gave ``PASS  clocks  16 of 16 items passed``;
 - drc stays open on its tool row: 718 M4.S.2 markers in the 240 windows that this run drew (top_14: 562 in 279 windows), tried again with signoff 1.6d;
 - power 181.9 mW at TT on the workload (top_18: 180.8 mW), IR drop 0.67% on VDD and 0.85% on VSS against 1.5% (top_18: 0.52% and 0.70%), both worst at the port branch buffers in the spine near x = 180 um;
 - every other check passes: size, structure, equivalence, crossings, design, bench, placement, gate-level simulation, parasitics, grid, electrical, corners, coverage, RTL, macros, exceptions, constrained, sdc, LVS, routing, mutants, levels and goals (die 116,016 um2 against 116,100 um2).
 
 The verdict line was ``SIGNOFF FAIL mvu_top (not signed off): 27 passed; failed: clocks; open: drc``, the failure being the two stale pending rows.
 runs/signoff.csv holds this run's figures.
+
+Known-risk analyses
+-------------------
+
+``make ANALYSES_THREADS=4 top-analyses`` on top_20's final netlist and SPEF with tile_13's, beside the release run; every step passed (region 17 s, flat SS 262 s, flat FF 227 s, flat TT 233 s).
+The file region comes first, as the release 1.1 plan asks; it is tile_13's routed tile, and its picture is runs/tile_13_file_region.png:
+
+- file region: the read ports at 75% placement density in lane 1, the densest (densest bin 96%; the tile 72%, its densest bin 98%), global-route usage at the read ports up to 95% with 0 gcells over capacity, entries 13.5 um from the adder against 20 um;
+- accumulate loop, flat at SS, a path group a tile: +167.6 ps in every one of the 16 tiles (L2 to L3 through normalization);
+- SRAM read data into each tile: setup at least +632.7 ps (tile 2), hold at least +6.5 ps (tile 7); SRAM to read register setup +744.0 ps, hold +120.3 ps;
+- activation broadcast into each tile: setup at least +258.0 ps (tile 6), hold at least +79.7 ps (tile 2), clock skew -139.3 to -74.4 ps at SS and -6.2 to +93.1 ps at FF from 21 broadcast registers; 0 of 64 tile figures below 0;
+- power at TT with an activity of 0.1 on every data pin: 187.7 mW, of it tiles 129.7 mW (8.1 mW a tile), SRAMs 41.2 mW (51.4 mW with sign-off's adder of 0.6 mW each), clock tree 8.2 mW, top logic 8.6 mW.
+
+Own checks
+----------
+
+Each run with ``make -o build/mvu_top/6_4_swap.odb CHECK_THREADS=2`` (so that make rebuilds nothing upstream of the final database):
+
+- ``check-top-floorplan``: 25 passed, 0 failed;
+- ``check-hold-cells``: ``HOLD_CELLS FAIL: 4203 hold cells of 22255 cells (18.9%), target at most 3500`` (pending);
+- ``check-vt-mix-top``: ``VT_MIX PASS: SLVT 0.25% of 22357 cells, limit 35.00%``;
+- ``port-clock``: ``PORT_CLOCK PASS: 853 port registers within 58.8 ps of the mean (offset only)``, insertion 656.2 ps at the port registers (1.1's bound: no worse than 669 ps; the specification's 400 ps stays pending);
+- ``check-scan-shift-top``: ``SCAN_SHIFT PASS: 140 chains, 824 cycles at 10 ns, 880 clock gates held closed, scan_en held 6 periods, seed 1``;
+- ``check-sram-power``: ``SRAM_POWER PASS: 17 SRAMs at 3.0 mW or more``;
+- ``check-sram-markers``: every one of the 718 M4.S.2 markers lies inside the ``fakeram_256x64`` abstract, PASS.

@@ -100,15 +100,15 @@ Flat timing times every flop in both modes. The kit's clock gates give their ope
 
 ## Known risks
 
-Each figure is from `make top-analyses` on top_14's final databases (runs/top_14.rst).
+Each figure is from `make top-analyses` on top_20's final databases with tile_13's (runs/top_20.rst); release 1.0's, from top_14, in brackets.
 
 | risk | figure |
 |---|---|
-| accumulate loop, its own path group in each tile, SS | +169.2 ps in all 16 tiles; the worst path is L2 to L3 through normalization |
-| file read ports in the densest lane | 66% placement density (densest bin 91%), global-route usage up to 95%, no gcell over capacity; entry to adder 13.7 um |
-| SRAM read data into each tile | setup at least +599.9 ps at SS, hold at least +7.8 ps at FF (tile 7), all 16 columns |
-| activation broadcast into each tile | setup at least +193.4 ps, hold at least +94.4 ps; clock skew -202.0 to -123.8 ps at SS and -67.6 to +90.8 ps at FF |
-| power at TT, activity 0.1 on every data pin | 186.6 mW: tiles 129.6, SRAMs 41.2 (51.4 with sign-off's adder), top clock tree 7.0, top logic 8.8 |
+| accumulate loop, its own path group in each tile, SS | +167.6 ps in all 16 tiles (+169.2); the worst path is L2 to L3 through normalization |
+| file read ports in the densest lane | 75% placement density (densest bin 96%), global-route usage up to 95%, no gcell over capacity; entry to adder 13.5 um (66%, 91%, 95%, 13.7 um) |
+| SRAM read data into each tile | setup at least +632.7 ps at SS, hold at least +6.5 ps at FF (tile 7), all 16 columns (+599.9, +7.8 ps) |
+| activation broadcast into each tile | setup at least +258.0 ps, hold at least +79.7 ps; clock skew -139.3 to -74.4 ps at SS and -6.2 to +93.1 ps at FF (+193.4, +94.4 ps; -202.0 to -123.8 and -67.6 to +90.8 ps) |
+| power at TT, activity 0.1 on every data pin | 187.7 mW: tiles 129.7, SRAMs 41.2 (51.4 with sign-off's adder), top clock tree 8.2, top logic 8.6 (186.6 mW) |
 
 ## Building and testing
 
