@@ -58,8 +58,8 @@ The report then gives, for every port, the setup and hold slack through the Libe
 The GDS is read by KLayout and held to the LEF's outline.
 The tile's LEF and Liberty must also be identical to the views that the top was built with.
 
-Both levels' views were read back this way on the final databases of runs tile_10 and top_14, and the check passed; for release 1.1's databases so far, tile_13 and top_18, it passed too (runs/top_18.rst).
-Through release 1.0's top Liberty, input hold reads 21.5 to 50.0 ps better than on the routed top at SS (13.6 to 30.8 ps at FF), and output setup up to 69.1 ps worse (40.4 ps at FF); through top_18's measured one, input hold reads -9.0 to +3.7 ps against the routed top at SS (-5.0 to +3.1 ps at FF). The chip should still time the macro's ports for hold from the netlist, SPEF and SDC.
+Both levels' views were read back this way on the final databases of runs tile_10 and top_14, and the check passed; for release 1.1's, tile_14 and top_21 (the release run), it passed too (runs/release_1.1.rst).
+Through release 1.0's top Liberty, input hold reads 21.5 to 50.0 ps better than on the routed top at SS (13.6 to 30.8 ps at FF), and output setup up to 69.1 ps worse (40.4 ps at FF); through release 1.1's measured one (top_21), input hold reads -9.1 to +3.0 ps against the routed top at SS (-5.0 to +2.6 ps at FF). The chip should still time the macro's ports for hold from the netlist, SPEF and SDC.
 The SDC gave the flow's worst slacks exactly in both modes at both corners, and the LEF and both Liberty files were identical to the views that the top was built with.
 The tile's Liberty against the routed tile, model minus routed, in ps (tile_10):
 
@@ -84,8 +84,8 @@ The tile's Liberty against the routed tile, model minus routed, in ps (tile_10):
 
 The tile's Liberty is measured on the routed tile with an early and a late table for each arc, so it errs on the safe side at its outputs.
 Up to release 1.0 the top's came from ``write_timing_model``, which takes every arc from the late analysis and gives each arc one table for setup and hold alike, so it was optimistic on input hold (13.6 to 50.0 ps) and on ``ring_out``'s hold (267.6 to 370.5 ps, the gap between the latest path to ``ring_out``, from the ring register, and the earliest, from the ring's reset synchronizer through its gating).
-Since top_18 the top's is measured by the tile's writer: its input hold reads at most 3.7 ps better than the routed top (``wgt_valid``) and its outputs up to 45.5 ps worse (``scan_out[0]``), so ``scan_out[0]``'s hold at SS reads -3.6 ps through the model against +41.9 ps routed (runs/top_18.rst).
-A chip that times ``mvu_top`` by its Liberty should still check hold at the macro's ports on the netlist and SPEF, or keep a margin of 4 ps there.
+Since top_18 the top's is measured by the tile's writer. In release 1.1 (top_21) its input hold reads at most 3.0 ps better than the routed top (``wgt_valid``) and its outputs up to 44.9 ps worse at SS, so through the model ``res_valid``'s setup at SS reads -3.7 ps against +13.8 ps routed, and ``ring_out``'s hold at FF -4.9 ps against +5.6 ps routed (runs/release_1.1.rst).
+A chip that times ``mvu_top`` by its Liberty should still check hold at the macro's ports on the netlist and SPEF, or keep a margin of 4 ps there; a miss through the model at an output is to be read on the netlist and SPEF before it is taken as one.
 The model also cannot hold ``rst_n``'s bound of one core period, which ignores clock latency, so the chip must constrain ``rst_n`` itself as an asynchronous input, as the hand-off SDC does.
 The same comparison of the top is written into ``handoff_check.rpt``.
 

@@ -42,3 +42,5 @@ top_18,mvu_top,"release 1.1 spine with 12.15 um bands: routed to GDS; its last E
 top_18g,mvu_top,"side run from top_18's placement: the weight port gate on an early branch; global route after repair, 3,540 hold buffers, port registers 80.4 ps from the mean; not adopted",-12.8,-24.1,-,-17.0,0,not routed,-,21598,top_18.rst
 top_19,mvu_top,"third hold-cell attempt from top_18's inputs: late input port registers on clock branches of their own (TOP_PORT_BRANCHES = 1); 3,554 hold cells at global route and 4,203 routed (top_18: 3,801 and 4,383), scan_in port registers inside the window at global route; its last ECO's route from the guides moved setup from +24.9 to -22.9 ps, sign-off: clocks pass, setup -7.0 ps on one endpoint",-7.0,-7.0,-,6.6,0,0,-,22357,top_19.rst
 top_20,mvu_top,"top_19's last-ECO database through the swap stage (3 SLVT swaps, no wire changed): setup +11.2 ps at SS and hold +5.6 ps at FF in sign-off; clocks pass (port skew 48.5 ps, slew 50.7 ps at TT); drc open on its tool row; 4,203 hold cells (pending)",11.2,0.0,-,5.6,0,0,3368.5,22357,top_20.rst
+tile_14,mvu_tile,"release 1.1 run: make signoff on a clean checkout of 84545bb; the same layout as tile_13 (final DEF, netlist and views byte for byte); SIGNOFF PASS",93.2,0.0,167.6,6.5,0,0,3172.6,26181,release_1.1.rst
+top_21,mvu_top,"release 1.1 run: make signoff on a clean checkout of 84545bb; the same layout as top_20 (final DEF and netlist byte for byte); SIGNOFF OPEN with only drc open on its tool row, every own check passing but the pending hold cells (4,203)",11.2,0.0,167.6,5.6,0,0,3368.5,22357,release_1.1.rst

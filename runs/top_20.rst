@@ -76,7 +76,7 @@ Each run with ``make -o build/mvu_top/6_4_swap.odb CHECK_THREADS=2`` (so that ma
 
 - ``check-top-floorplan``: 25 passed, 0 failed;
 - ``check-hold-cells``: ``HOLD_CELLS FAIL: 4203 hold cells of 22255 cells (18.9%), target at most 3500`` (pending);
-- ``check-vt-mix-top``: ``VT_MIX PASS: SLVT 0.25% of 22357 cells, limit 35.00%``;
+- ``check-vt-mix-top``: ``VT_MIX PASS: SLVT 0.19% of 22357 cells, limit 35.00%``;
 - ``port-clock``: ``PORT_CLOCK PASS: 853 port registers within 58.8 ps of the mean (offset only)``, insertion 656.2 ps at the port registers (1.1's bound: no worse than 669 ps; the specification's 400 ps stays pending);
 - ``flat-timing`` (``CHECK_THREADS=3``): ``FLAT_TIMING PASS`` at SS and FF in ``func`` and ``shift``, 0 untimed registers; setup +4.6 ps at SS in ``func`` (``res_ready`` to ``result_flags[0]``, the sign-off run's endpoint, which reads +11.2 ps there; in the flat session the SDC's mean runs over the tiles' registers as well, since a session without a database has no block masters to leave out, so its budgets count from another register; not traced further), hold +5.1 ps at FF (inside tile 5), the accumulate loop +167.6 ps in each of the 16 tiles;
 - ``check-scan-shift-top``: ``SCAN_SHIFT PASS: 140 chains, 824 cycles at 10 ns, 880 clock gates held closed, scan_en held 6 periods, seed 1``;
