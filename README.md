@@ -4,10 +4,10 @@ Shoreline-MVU is the BF16 matrix-vector engine of our inference accelerator, bui
 The macro `mvu_top` holds 16 copies of one hardened tile, `mvu_tile`, in two mirrored rows about a spine of 17 SRAMs.
 Each tile has four lanes, so the engine completes 64 fused BF16 multiply-adds into FP32 a cycle, bit-exact to IEEE 754 with one rounding and five sticky flags.
 
-![placed top](runs/top_place.png)
+![placed top, release 1.1 (top_21, the placement of top_19)](runs/top_place.png)
 
 The engine is **not signed off**: the tile is, and the top stops at one check that the sign-off command cannot judge.
-Release 1.1 is commit `84545bb` (`make signoff` and `make handoff` on a clean checkout, runs tile_14 and top_21; doc/release_1.1.rst, runs/release_1.1.rst): the tile's whole `signoff run` gives SIGNOFF PASS at 56.160 x 79.110 um, and the top's gives SIGNOFF OPEN at 515.214 x 225.180 um, 28 checks passing, slack among them (setup +11.2 ps at SS, hold +5.6 ps at FF), with only drc open on its tool row and every marker inside the kit's SRAM abstract (`make check-sram-markers` passes).
+Release 1.1 is commit `84545bb` (tag `v1.1`; `make signoff` and `make handoff` on a clean checkout, runs tile_14 and top_21; doc/release_1.1.rst, runs/release_1.1.rst): the tile's whole `signoff run` gives SIGNOFF PASS at 56.160 x 79.110 um, and the top's gives SIGNOFF OPEN at 515.214 x 225.180 um, 28 checks passing, slack among them (setup +11.2 ps at SS, hold +5.6 ps at FF), with only drc open on its tool row and every marker inside the kit's SRAM abstract (`make check-sram-markers` passes).
 Every own check passes but one: the top holds 4,203 hold cells against release 1.1's target of 3,500, missed after three attempts and pending.
 Flat timing passes in both modes at both corners with every endpoint timed.
 The `clk` insertion at the port registers, 656.2 ps against the specification's 400 ps, stays pending after three attempts of different kinds (design review R11, runs/top_15.rst); release 1.1's own bound, no worse than 1.0's 669 ps, is met.
