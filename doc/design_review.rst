@@ -164,7 +164,7 @@ These cases were found while closing the top, each in a run's reports, and were 
      - removing every input-port and scan hold cell still leaves 6,982 - 1,786 - 1,153 = 4,043, over the 3,500 target; the ECO's 2,165 come from its 15 ps margin and the short-net estimate, not from leaf clock layers
      - serious
      - each group has its cause and fix: chains ordered by clock leaf, input port registers aimed early, the ECO's margin back to 10 ps with the last ECO behind it; input port registers that the tree leaves late on clock branches of their own, bounded by the hold of the paths that they launch (``TOP_PORT_BRANCHES``, top_19); the short-net estimate is not yet corrected; the target is still missed after three attempts and stays pending
-     - ``make top-hold-groups`` at global route, against 1.0's 4,799 (top_11d): top_18, 3,801 (scan 1,153 to 227, top internal 1,303 to 1,192, SRAM to tile 239 to 45, input ports 1,786 to 2,104); top_17 on the overflowing spine, 5,934; top_18g (the weight port gate on an early branch), 3,540; top_19, 3,554. ``make check-hold-cells`` routed: top_18, 4,383; top_19 and top_20 (its layout after the swap stage), 4,203 (runs/top_18.rst, runs/top_19.rst, runs/top_20.rst)
+     - ``make top-hold-groups`` at global route, against 1.0's 4,799 (top_11d): top_18, 3,801 (scan 1,153 to 227, top internal 1,303 to 1,192, SRAM to tile 239 to 45, input ports 1,786 to 2,104); top_17 on the overflowing spine, 5,934; top_18g (the weight port gate on an early branch), 3,540; top_19, 3,554. ``make check-hold-cells`` routed: top_18, 4,383; top_19 and top_20 (its layout after the swap stage), 4,203, of them input ports 2,218, top internal 1,102, SRAM to tile 364, scan 246, drain 237 (``make top-hold-groups`` on the final database, which the release run top_21 repeats); runs/top_18.rst, runs/top_19.rst, runs/top_20.rst
    * - A4
      - movable cells at 70.4% of the free core exceed a placement density of 0.70, so the global placer stops (GPL-0302), and lane regions at 0.70 are no denser than the tile around them
      - minor

@@ -82,3 +82,48 @@ Each run with ``make -o build/mvu_top/6_4_swap.odb CHECK_THREADS=2`` (so that ma
 - ``check-scan-shift-top``: ``SCAN_SHIFT PASS: 140 chains, 824 cycles at 10 ns, 880 clock gates held closed, scan_en held 6 periods, seed 1``;
 - ``check-sram-power``: ``SRAM_POWER PASS: 17 SRAMs at 3.0 mW or more``;
 - ``check-sram-markers``: every one of the 718 M4.S.2 markers lies inside the ``fakeram_256x64`` abstract, PASS.
+
+Hold cells by group
+-------------------
+
+``make -o build/mvu_top/6_4_swap.odb HOLD_GROUPS_STAGE=final HOLD_GROUPS_SPEF=build/mvu_top/final.spef THREADS=4 top-hold-groups`` on the final database, which top_21 (the release run) repeats byte for byte, beside top_19's figures at global route and release 1.0's at global route (top_11d, design review A3).
+No routed breakdown of release 1.0 was made, and its databases are not on this machine, so 1.0 stands here by its routed total only (top_14: 6,982).
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - 1.0, global route (top_11d)
+     - 1.1, global route (top_19)
+     - 1.1, routed (top_20, top_21)
+   * - input ports
+     - 1,786
+     - 2,096
+     - 2,218
+   * - top internal
+     - 1,303
+     - 971
+     - 1,102
+   * - SRAM to tile
+     - 239
+     - 59
+     - 364
+   * - scan (and scan enable)
+     - 1,153
+     - 227
+     - 246
+   * - drain
+     - 318, with the next row
+     - 196
+     - 237
+   * - other paths into tiles (preload, to tile)
+     - in the row above
+     - 5
+     - 36
+   * - all
+     - 4,799
+     - 3,554
+     - 4,203
+
+The SRAM-to-tile group grows most from global route to the final database (59 to 364): hold on the read data into the tiles falls from global route to route (design review C12), and the ECO repairs it on the route's extraction.
+The input ports hold more than half of the routed hold cells, behind the two input port gates, whose launched paths miss hold before any repair (runs/top_19.rst).
