@@ -55,7 +55,7 @@ if {$tile_mode eq "func"} {
     set_output_delay {*}$outside -max [expr {0.4 * $period}] $spine_outputs
 }
 set_input_delay {*}$outside -min 20 $spine_inputs
-set_output_delay {*}$outside -min 15 $spine_outputs
+set_output_delay {*}$outside -min -15 $spine_outputs
 
 # scan ports, 40% of the period
 set scan_inputs [get_ports {scan_en scan_in*}]

@@ -804,8 +804,8 @@ Each sum is derated by 5% and then allows 30 ps of clock arrival between the top
      - 130
    * - ``drn_data``, minimum
      - ``set_output_delay -min``
-     - 8 + 30 - 25 x 0.95 = 14
-     - 15
+     - 25 x 0.95 - 8 - 30 = -14
+     - -15
 
 The inputs are ``rst_n``, ``bc_*``, ``wt_*``, ``pre_*``, ``drn_valid``, ``drn_bank``, ``drn_ctx`` and ``drn_lane``.
 The scan ports take 40% of the period in both modes, with a minimum of 0.

@@ -39,7 +39,7 @@ input_ns = [0.02, 0.17]
 [[timing.port]]
 name = ["drn_data*"]
 modes = ["func"]
-output_ns = [0.015, 0.13]
+output_ns = [-0.015, 0.13]
 
 [[timing.port]]
 name = ["scan_*"]
@@ -54,7 +54,7 @@ input_ns = [0.02, 4.0]
 [[timing.port]]
 name = ["drn_data*"]
 modes = ["shift"]
-output_ns = [0.015, 4.0]
+output_ns = [-0.015, 4.0]
 
 [[timing.port]]
 name = ["*"]
