@@ -7,7 +7,7 @@ SIGNOFF_SUMMARY := $(SIGNOFF_RESULTS)/summary.txt
 DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
 
 .PHONY: signoff signoff-build-tile signoff-build-top signoff-tile signoff-top check-scan-shift-tile \
-	check-scan-shift-top check-four-state check-vt-mix-tile check-vt-mix-top check-file-distance check-sram-power \
+	check-scan-shift-top check-four-state check-crossing check-vt-mix-tile check-vt-mix-top check-file-distance check-sram-power \
 	check-top-floorplan check-sram-markers check-hold-cells
 
 # builds
@@ -39,6 +39,10 @@ check-scan-shift-top: $(TOP_DIR)/final.odb $(TILE)/final.odb $(SCAN_SRAM_MODEL)
 # four-state reset
 check-four-state:
 	bash scripts/xcheck.sh
+
+# ring crossings against resets of one domain alone, timed
+check-crossing:
+	bash scripts/crossing.sh
 
 # Vt mix
 check-vt-mix-tile: $(TILE)/final.odb
@@ -137,6 +141,7 @@ signoff:
 	$(call run_signoff_step,scan-shift-tile,check-scan-shift-tile,build-tile)
 	$(call run_signoff_step,scan-shift-top,check-scan-shift-top,build-top)
 	$(call run_signoff_step,four-state,check-four-state,)
+	$(call run_signoff_step,crossing,check-crossing,)
 	$(call run_signoff_step,vt-mix-tile,check-vt-mix-tile,build-tile)
 	$(call run_signoff_step,vt-mix-top,check-vt-mix-top,build-top)
 	$(call run_signoff_step,file-distance,check-file-distance,build-tile)

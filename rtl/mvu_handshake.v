@@ -66,14 +66,13 @@ module mvu_handshake (
     end
 
     // status responses
+    // The acknowledge has no reset and follows the request through a core reset, which the ring
+    // sees answered with the copy held from before. Out of reset no answer is pending, so the
+    // core never rewrites status_hold while the ring may be taking it.
     wire status_respond = request_seen != status_acknowledge;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
-            status_acknowledge <= 1'b0;
-        end else if (status_respond) begin
-            status_acknowledge <= ~status_acknowledge;
-        end
+        status_acknowledge <= request_seen;
     end
 
     // the hold register has no reset, so a core reset never changes a copy the ring is taking

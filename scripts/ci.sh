@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks: model, sign-off function groups, tile flow to global placement, early sign-off, floorplan rules
+# Landing checks: model, sign-off function groups, timed crossings, tile flow to global placement, early sign-off, floorplan rules
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -67,6 +67,10 @@ top_function=$!
 verdict "$log/signoff_top_coverage.out" signoff/mvu_top.toml --only coverage -j 2 --out build/signoff_cov &
 top_coverage=$!
 
+# timed crossing check, in the background as well
+bash scripts/crossing.sh > "$log/crossing.out" 2>&1 &
+crossing=$!
+
 step tile_flow make ci-flow
 step floorplan make check-floorplan
 step tile_early bash -c 'signoff run signoff/mvu_tile.toml --early build/mvu_tile/4_global_place.odb'
@@ -78,6 +82,8 @@ finish top_function "$top_function" "$log/signoff_top_function.out" \
     signoff run signoff/mvu_top.toml --only lock,design,bench,mutants
 finish top_coverage "$top_coverage" "$log/signoff_top_coverage.out" \
     signoff run signoff/mvu_top.toml --only coverage -j 2 --out build/signoff_cov
+
+finish crossing "$crossing" "$log/crossing.out" bash scripts/crossing.sh
 
 [ ${#failures[@]} -gt 0 ] && echo "failed: ${failures[*]}"
 echo "$passed passed, $failed failed"

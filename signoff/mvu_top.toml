@@ -53,12 +53,12 @@ reason = "request, acknowledge and changed levels of the configuration and statu
 [[crossing]]
 scheme = "qualified"
 from = ["cfg_enable_hold"]
-reason = "the ring holds the configuration from request to acknowledge, and the core takes it only once its synchronized acknowledge (u_handshake.u_cfg_acknowledge_sync) matches the request"
+reason = "the ring writes the configuration copy only in the ring_clk cycle in which it toggles its acknowledge, and the core takes it only once its synchronized acknowledge (u_handshake.u_cfg_acknowledge_sync) matches the request, within three clk cycles of that toggle and before the next ring_clk edge (make check-crossing)"
 
 [[crossing]]
 scheme = "qualified"
 from = ["status_hold"]
-reason = "the core holds the status copy from request to acknowledge, and the ring takes it only once its synchronized acknowledge (u_ring.u_status_acknowledge_sync) has arrived"
+reason = "the core writes the status copy only in the cycle in which it toggles its acknowledge, in answer to a request that the ring is waiting on, and the ring takes it only once its synchronized acknowledge (u_ring.u_status_acknowledge_sync) has arrived; the acknowledge follows the request through a core reset, so a reset never makes the core answer again while the ring takes the copy (make check-crossing)"
 
 # core reset
 [[crossing]]
