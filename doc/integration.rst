@@ -1,12 +1,13 @@
 Integrating Shoreline-MVU
 =========================
 
-Shoreline-MVU is handed over as one hard macro, ``mvu_top``, of 576.288 x 231.660 um.
+Shoreline-MVU is handed over as one hard macro, ``mvu_top``, of 515.214 x 225.180 um.
 It contains 16 copies of the hardened tile ``mvu_tile`` in two mirrored rows of eight and 17 ``fakeram_256x64`` SRAMs in a spine between the rows.
 The chip sees only ``mvu_top``. Ports, formats and behaviour are in the interface document (Shoreline-MVU interface).
 
-This is release 1.0 (commit ``2888f0c``, Shoreline-MVU 1.0 release notes), whose clean-checkout build (tile_12, top_16) reproduced tile_10's and top_14's layouts and figures, so the figures here name those runs.
-The macro is not signed off. The tile is (runs tile_08 to tile_10, and tile_12), and the top's whole sign-off run (top_14, again in top_16) passes every check but drc, which stays open on the SRAM abstract's spacing markers, a fault of the sign-off command's treatment of the kit's SRAM abstract.
+This is release 1.1 (commit ``84545bb``, Shoreline-MVU 1.1 release notes), whose clean-checkout build (tile_14, top_21) repeated tile_13's and top_20's layouts byte for byte, so the figures here name those runs.
+Release 1.0's larger macro (576.288 x 231.660 um) is described in its own release notes.
+The macro is not signed off. The tile is (tile_13, again in tile_14), and the top's whole sign-off run (top_20, again in top_21) passes every check but drc, which stays open on the SRAM abstract's spacing markers, a fault of the sign-off command's treatment of the kit's SRAM abstract.
 Its open items are listed at the end of this document, and every figure here names the run that produced it.
 
 Hand-off views
@@ -26,7 +27,7 @@ It stops if a final database is missing rather than start a build.
    * - ``mvu_top.lef``
      - abstract from ``write_abstract_lef``, with every signal and supply pin. M1 to M7 are blocked whole. M8 and M9 keep their real shapes, the M9 straps being the supply pins
    * - ``mvu_top_ss.lib``, ``mvu_top_ff.lib``
-     - timing models measured on the final database and its SPEF by the same writer as the tile's views (``flow/views_liberty.tcl``), one corner a session, in mode ``func``, with the SDC read without driving cells: ``write_timing_model`` gives the arcs and axes, and every register output arc gets an early and a late table and every check a value measured from the port. The clock's insertion is in every arc and in ``min_clock_tree_path`` and ``max_clock_tree_path``. The tile's are the measured views that the top was built with. Up to release 1.0 the top's were ``write_timing_model``'s own, one late table an arc
+     - timing models measured on the final database and its SPEF by the same writer as the tile's views (``flow/views_liberty.tcl``), one corner a session, in mode ``func``, with the SDC read without driving cells: ``write_timing_model`` gives the arcs and axes, and every register output arc gets an early and a late table and every check a value measured from the port. The clock's insertion is in every arc and in ``min_clock_tree_path`` and ``max_clock_tree_path``. The tile's are the measured views that the top was built with
    * - ``mvu_top.v``, ``mvu_top_pwr.v``
      - gate-level netlist without supply pins (taps and fill removed), and with them (taps and fill kept, for LVS)
    * - ``mvu_top.spef``
@@ -58,33 +59,11 @@ The report then gives, for every port, the setup and hold slack through the Libe
 The GDS is read by KLayout and held to the LEF's outline.
 The tile's LEF and Liberty must also be identical to the views that the top was built with.
 
-Both levels' views were read back this way on the final databases of runs tile_10 and top_14, and the check passed; for release 1.1's, tile_14 and top_21 (the release run), it passed too (runs/release_1.1.rst).
-Through release 1.0's top Liberty, input hold reads 21.5 to 50.0 ps better than on the routed top at SS (13.6 to 30.8 ps at FF), and output setup up to 69.1 ps worse (40.4 ps at FF); through release 1.1's measured one (top_21), input hold reads -9.1 to +3.0 ps against the routed top at SS (-5.0 to +2.6 ps at FF). The chip should still time the macro's ports for hold from the netlist, SPEF and SDC.
-The SDC gave the flow's worst slacks exactly in both modes at both corners, and the LEF and both Liberty files were identical to the views that the top was built with.
-The tile's Liberty against the routed tile, model minus routed, in ps (tile_10):
-
-.. list-table::
-   :header-rows: 1
-
-   * - ports
-     - setup at SS
-     - hold at SS
-     - setup at FF
-     - hold at FF
-   * - inputs (136)
-     - +2.5 to +3.2
-     - -0.3 to +0.3
-     - +1.9 to +2.3
-     - -0.9 to -0.7
-   * - outputs (45)
-     - -18.0 to -15.3
-     - -15.6 to -12.9
-     - -10.1 to -8.7
-     - -8.1 to -6.5
-
-The tile's Liberty is measured on the routed tile with an early and a late table for each arc, so it errs on the safe side at its outputs.
-Up to release 1.0 the top's came from ``write_timing_model``, which takes every arc from the late analysis and gives each arc one table for setup and hold alike, so it was optimistic on input hold (13.6 to 50.0 ps) and on ``ring_out``'s hold (267.6 to 370.5 ps, the gap between the latest path to ``ring_out``, from the ring register, and the earliest, from the ring's reset synchronizer through its gating).
-Since top_18 the top's is measured by the tile's writer. In release 1.1 (top_21) its input hold reads at most 3.0 ps better than the routed top (``wgt_valid``) and its outputs up to 44.9 ps worse at SS, so through the model ``res_valid``'s setup at SS reads -3.7 ps against +13.8 ps routed, and ``ring_out``'s hold at FF -4.9 ps against +5.6 ps routed (runs/release_1.1.rst).
+Both levels' views were read back this way on the final databases of tile_14 and top_21, and the check passed (runs/release_1.1.rst).
+The SDC gave the flow's worst slacks in both modes at both corners, and the tile's LEF and Liberty files were identical to the views that the top was built with.
+The tile's Liberty agrees with the routed tile within 3.2 ps at the inputs and 16.8 ps at the outputs, where the model is the more pessimistic, because it is measured with an early and a late table for each arc.
+Through the top's Liberty, input hold reads -9.1 (``ring_in``) to +3.0 ps (``wgt_valid``) against the routed top at SS (-5.0 to +2.6 ps at FF), and the outputs read up to 44.9 ps worse at SS.
+So through the model ``res_valid``'s setup at SS reads -3.7 ps against +13.8 ps routed, and ``ring_out``'s hold at FF -4.9 ps against +5.6 ps routed.
 A chip that times ``mvu_top`` by its Liberty should still check hold at the macro's ports on the netlist and SPEF, or keep a margin of 4 ps there; a miss through the model at an output is to be read on the netlist and SPEF before it is taken as one.
 The model also cannot hold ``rst_n``'s bound of one core period, which ignores clock latency, so the chip must constrain ``rst_n`` itself as an asynchronous input, as the hand-off SDC does.
 The same comparison of the top is written into ``handoff_check.rpt``.
@@ -93,7 +72,7 @@ Outline and pins
 ----------------
 
 The west edge takes the weight and activation streams, the east edge the results and the north edge the ring.
-Each list below runs from south to north, and the spine axis is at y = 115.83 um.
+Each list below runs from south to north, and the spine axis is at y = 112.59 um.
 
 .. list-table::
    :header-rows: 1
@@ -118,7 +97,7 @@ Each list below runs from south to north, and the spine axis is at y = 115.83 um
 That makes 535 pins on the west edge (533 inputs and the two ready outputs), 399 on the east edge and 6 on the north edge.
 ``mvu_top_pins.tsv`` gives the position of each.
 Every port register is placed next to its pin.
-The top's floorplan check passed all 24 items on run top_14, pin sides, channels and the outline included.
+The top's floorplan check passed all 25 items on run top_21, pin sides, channels and the outline included.
 
 Supplies and power grid
 -----------------------
@@ -129,7 +108,7 @@ Under them lie horizontal M8 straps of the same width and pitch, then a mesh dow
 M8 and M9 carry supply only. The chip may route over the macro on M8 and M9 only where it leaves those straps intact, which the LEF shows.
 
 The drop was computed with the chip's bumps on a 50 um grid for each rail, with a row on the spine axis and a column at the middle of the die, the VSS grid 25 um east of the VDD grid, and each bump feeding every M9 strap of its net under its 16 um pad.
-That gives 55 VDD bumps with 150 feed points and 60 VSS bumps with 165 feed points on this die, and ``make top-power-sources`` writes them for sign-off.
+That gives 55 VDD bumps with 145 feed points and 50 VSS bumps with 135 feed points on this die, and ``make top-power-sources`` writes them for sign-off.
 A chip that feeds the macro less densely must add its own drop to the figures below.
 
 .. list-table::
@@ -142,14 +121,14 @@ A chip that feeds the macro less densely must add its own drop to the figures be
      - run
    * - top
      - 1.5%
-     - 0.663% on VDD, 0.707% on VSS
-     - 181.3 mW at TT on the workload, each SRAM counted at 3.0 mW or more
-     - top_14
+     - 0.67% on VDD, 0.85% on VSS
+     - 181.9 mW at TT on the workload, each SRAM counted at 3.0 mW or more
+     - top_21
    * - tile
      - 0.5%
-     - 0.249% on VDD, 0.285% on VSS
+     - 0.293% on the worse rail
      - 7.15 mW at TT on the workload
-     - tile_08
+     - tile_14
 
 The two shares add up to the specification's 2% a rail. The SRAM has a typical view only, so every SRAM figure is an estimate.
 
@@ -215,28 +194,16 @@ The Liberty carries that insertion, so a chip timed with it sees the right requi
    * - figure at SS (routed)
      - value
      - run
-   * - ``clk`` insertion at the port registers, mean and latest
-     - 669.0 ps, 723.0 ps (budget 400 ps)
-     - top_14
-   * - port registers' offset from the mean arrival (847 registers)
-     - -35.1 to +43.3 ps, limit 58.8 ps
-     - top_14
-   * - largest port register offset at FF
-     - 37.1 ps
-     - top_14
-   * - mean arrival and spread over all of the top's registers
-     - 679.7 ps, 152.6 ps
-     - top_14
-   * - arrival at the 16 tile clock pins
-     - 442.9 to 530.3 ps
-     - top_14
-   * - tile insertion, early and late (``min_clock_tree_path``, ``max_clock_tree_path`` of the SS view)
-     - 167.8 ps, 210.6 ps
-     - tile_09
+   * - ``clk`` insertion at the port registers, mean (``make port-clock``)
+     - 656.2 ps (budget 400 ps)
+     - top_21
+   * - port register skew, the largest offset from the mean arrival (sign-off clocks check)
+     - 48.5 ps, limit 58.8 ps
+     - top_21
 
-The insertion is well over its budget of 400 ps, because the ``clk`` pin is on the west edge and the tiles, whose own insertion is 210.6 ps, must be clocked early enough for their registers to meet the top's.
-A chip with a tree that cannot start the macro's clock about 0.7 ns ahead of its own registers must take the difference from the budgets.
-Two other layouts were judged at global route and are not the one handed over (runs/top_15.rst, design review R11): the ``clk`` pin at the middle of the north edge reached 539.2 ps (top_15c; 532.0 ps in top_10), and SLVT clock cells in both levels' trees 683.5 ps with the west pin and 554.4 ps with the north pin (top_15b, top_15e).
+The insertion is well over its budget of 400 ps, because the ``clk`` pin is on the west edge and the tiles, with their own insertion, must be clocked early enough for their registers to meet the top's.
+A chip with a tree that cannot start the macro's clock about 0.66 ns ahead of its own registers must take the difference from the budgets.
+Other layouts were judged at global route on release 1.0's outline and are not the one handed over (runs/top_15.rst, design review R11): the ``clk`` pin at the middle of the north edge reached 539.2 ps (top_15c), and SLVT clock cells in both levels' trees 683.5 ps with the west pin and 554.4 ps with the north pin (top_15b, top_15e).
 The budget is out of reach while the port registers must stay within 58.8 ps of the mean over the top's registers and those are balanced to the tiles' flops: the insertion is then at least the farthest tile's branch plus the tile's own insertion.
 
 Ring clock and crossings
@@ -264,7 +231,7 @@ A ring reset alone never disturbs the streams.
 Test
 ----
 
-Scan is full and multiplexed, in 140 chains of at most 500 flip-flops with 42,373 scan flip-flops in all (run top_14).
+Scan is full and multiplexed, in 140 chains of at most 500 flip-flops.
 Chains 0 to 127 each run through one tile chain, ``scan_in[i]`` reaching chain ``i mod 8`` of tile ``i / 8``, with a port register of the top at each end, so they hold 298 or 299 flip-flops.
 Chains 128 to 138 hold the top's own ``clk`` flip-flops, and chain 139 the ``ring_clk`` flip-flops.
 ``scan_in`` enters on the west edge and ``scan_out`` leaves on the east edge.
@@ -274,15 +241,15 @@ In test ``scan_mode`` is high, which bypasses both reset synchronizers, so ``rst
 A shift holds ``scan_en`` high, which also opens every clock gate, and runs ``clk`` at 10 ns. ``ring_clk`` must get the same waveform for chain 139.
 ``scan_en`` may change only while ``clk`` is stopped, and the next rising ``clk`` edge must come at least six ``clk`` periods after the change.
 A bit shifted into ``scan_in[i]`` leaves ``scan_out[i]`` after as many rising edges as the chain holds flip-flops, inverted when the chain inverts.
-On run top_14 every chain was traced on the routed netlist and all 140 shifted correctly together for 812 cycles at 10 ns, with all 881 clock gates' functional enables held closed.
+On run top_21 every chain was traced on the routed netlist and all 140 shifted correctly together for 824 cycles at 10 ns, with all 880 clock gates' functional enables held closed.
 Capture is neither simulated nor constrained with ``scan_mode`` high.
 In functional operation ``scan_en`` and ``scan_mode`` must be held low.
 
 Known limitations
 -----------------
 
-Flat timing across the hierarchy, with each tile's own netlist and SPEF, passes in both modes at SS and FF on run top_14 with every endpoint timed (hold at FF +1.3 ps, inside tile 4), while the sign-off times the tiles through their views.
-Each of these stands open in the sign-off's pending list, from run top_14:
+Flat timing across the hierarchy, with each tile's own netlist and SPEF, passes in both modes at SS and FF on run top_21 with every endpoint timed (setup +4.6 ps at SS, hold +5.1 ps at FF inside tile 5), while the sign-off times the tiles through their views.
+Each of these stands open in the sign-off's pending list, from run top_21:
 
 .. list-table::
    :header-rows: 1
@@ -291,9 +258,11 @@ Each of these stands open in the sign-off's pending list, from run top_14:
    * - item
      - state
    * - DRC
-     - 562 M4.S.2 markers in the sampled windows, each between a signal pin and a supply bar of the kit's ``fakeram_256x64`` abstract, which the GDS carries as its LEF. A chip that uses the real SRAM layout in its place does not have them
+     - 718 M4.S.2 markers in the sampled windows, each between a signal pin and a supply bar of the kit's ``fakeram_256x64`` abstract, which the GDS carries as its LEF. A chip that uses the real SRAM layout in its place does not have them
    * - ``clk`` insertion
-     - 669.0 ps mean and 723.0 ps latest at the port registers against the 400 ps budget; three attempts missed, the best 539.2 ps at global route with the pin at the middle of the north edge (top_15c, design review R11)
+     - 656.2 ps mean at the port registers against the 400 ps budget; three attempts missed (design review R11)
+   * - hold cells
+     - 4,203 against release 1.1's own target of 3,500, which bears on area only
 
 The hand-off itself has these limits:
 

@@ -82,7 +82,7 @@ Ports
    * - ``ring_clk``
      - in
      - 1
-     - configuration ring clock, 10 ns, asynchronous to ``clk``
+     - configuration ring clock, 10 ns, asynchronous to ``clk``. ``ring_clk`` may run slower or stop, and the ring's figures count ``ring_clk`` cycles
    * - ``ring_rst_n``
      - in
      - 1
@@ -256,17 +256,21 @@ The engine takes exactly the beats on which valid and ready are both high.
   It also drops when both activation halves hold unread rows, and while a bias beat waits for its tile's contexts to drain.
 - ``res_valid`` may be low between beats. Backpressure on results delays the next pass but never drops or repeats a beat.
 
-With both producers sending without gaps and ``res_ready`` high on at least half of the cycles, a pass of one or more blocks runs at 512 cycles a block (64 fused operations a cycle) in steady state.
+With both producers sending without gaps and ``res_ready`` high on at least half of the cycles of every window of 512 cycles, a pass of one or more blocks runs at 512 cycles a block (64 fused operations a cycle) in steady state.
 
 Framing error
 ~~~~~~~~~~~~~
 
-The engine counts beats and does not rely on the markers, so a fault in the markers never changes how later beats are used.
+The engine counts beats and uses one marker, ``act_last`` on the 64th row beat of a block, to end the pass.
+A fault in any other marker never changes how beats are used.
 It sets the sticky framing error in the status when
 
 - ``wgt_last`` is set on a beat other than beat 511 of a block, or is low on beat 511,
 - ``act_last`` is set on a bias beat or on a row beat other than the 64th of its block,
 - ``act_bias`` does not match the kind of beat that the count expects.
+
+``framing_error`` is set within two ``clk`` cycles of the check, which is the transfer for a weight beat and the move out of the port register for an activation beat.
+An activation beat can wait there while the engine is stalled.
 
 Configuration ring
 ------------------
@@ -317,7 +321,7 @@ Several engines are chained from ``ring_out`` to ``ring_in``.
      - read
      - 0 (core reset)
    * - 14:10
-     - ``result_flags``: OR of the flags of every result lane sent, bit 10 inexact to bit 14 invalid, sticky
+     - ``result_flags``: OR of the flags of every result lane taken, bit 10 inexact to bit 14 invalid, sticky
      - read
      - 0 (core reset)
    * - 15
@@ -329,7 +333,8 @@ Several engines are chained from ``ring_out`` to ``ring_in``.
      - read
      - 0 (core reset)
 
-The status fields are copied from the core at least once every 12 ``ring_clk`` cycles, so out of ring reset a capture shows the core's state of at most 12 ``ring_clk`` cycles before (after a ring reset see Ring reset).
+The status fields are copied from the core at least once every 12 ``ring_clk`` cycles out of ring reset and core reset, so a capture shows the core's state of at most 12 ``ring_clk`` cycles before (after a ring reset see Ring reset).
+That state follows the ports within two ``clk`` cycles (``framing_error``: see Framing error).
 A written ``enable`` reaches the core within 12 ``ring_clk`` cycles and takes effect at the next pass boundary: a pass that has started always runs to its end, and with ``enable`` low no new pass starts.
 Beats keep being taken until the engine's buffers are full.
 
@@ -347,8 +352,8 @@ Call ``E`` the first rising edge at which ``rst_n`` is seen low. Then
 - ``rst_n`` must stay low for at least three ``clk`` cycles.
 
 Call ``R`` the first rising edge at which ``rst_n`` is seen high again.
-The core leaves reset at ``R+1`` and then requests a copy of the configuration from the ring.
-``wgt_ready`` and ``act_ready`` rise once the copy has arrived, which takes at most 48 ``clk`` cycles after ``R`` with ``ring_clk`` running at 100 MHz and out of reset.
+The core leaves reset at ``R+1`` and fetches a copy of the configuration from the ring (the core reset itself can start the request).
+``wgt_ready`` and ``act_ready`` rise once the copy has arrived, at most 48 ``clk`` cycles after ``R``, or after the ring runs out of reset if that is later, with ``ring_clk`` at 100 MHz.
 Both producers must then start at the beginning of a pass: weight beat 0 of a block and the first row beat of a pass.
 The status fields are cleared. The configuration in the ring is not changed.
 
@@ -380,7 +385,7 @@ Requests that meet
    * - ring reset while the core is copying the configuration
      - the core receives either the old or the default configuration, and requests again until it holds the current one
    * - core reset while the status is being copied to the ring
-     - the ring keeps the last complete copy until a new one arrives
+     - the ring keeps the last complete copy until a new one arrives, and shows the cleared status from the twelfth ``ring_clk`` cycle after ``R`` on
    * - a beat in the cycle in which ``rst_n`` falls
      - taken or not by the rule above, and discarded in either case
 

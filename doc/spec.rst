@@ -104,7 +104,7 @@ Tile ports
    * - ``pre_lane``
      - in
      - 2
-     - lane to preload
+     - lane to preload, below ``LANES``
    * - ``pre_data``
      - in
      - 32
@@ -124,7 +124,7 @@ Tile ports
    * - ``drn_lane``
      - in
      - 2
-     - lane to read
+     - lane to read, below ``LANES``
    * - ``drn_data``
      - out
      - 37
@@ -155,7 +155,7 @@ Cycle numbers count from the cycle in which a request is at the tile's pins.
    * - ``bc_valid``
      - the context ``{bc_bank, bc_ctx}`` of every lane is read in cycle ``c+3`` and written at the edge that ends cycle ``c+6``
    * - ``wt_load``
-     - the weights apply to the operations of cycles ``c`` to ``c+3``, and to later ones until the next ``wt_load``
+     - the weights apply to the operation of cycle ``c`` and to later ones until the next ``wt_load``
    * - ``pre_valid``
      - the four contexts of bank ``pre_bank`` in lane ``pre_lane`` take ``{5'b0, pre_data}`` at the edge that ends cycle ``c+1``
    * - ``drn_valid``
@@ -537,18 +537,26 @@ The core takes the hold register once the synchronized acknowledge equals its re
 It requests once after every core reset and whenever the synchronized changed level is high.
 
 The ring pulls the status the same way, one request after another.
-The core copies ``{passes_done, result_flags, framing_error, busy}`` into its hold register when it sees a new request and toggles its acknowledge, and the ring takes the hold register into its status fields when it sees that acknowledge.
+The core's acknowledge follows the synchronized request.
+In a cycle in which the two differ out of reset, the core copies ``{passes_done, result_flags, framing_error, busy}`` into its hold register, and the ring takes the hold register into its status fields when it sees the new acknowledge.
 In simulation the status fields were refreshed every 3 ``ring_clk`` cycles.
 
 Only the request, the acknowledge and the changed level cross through ``mvu_sync``.
 Hold registers change only when the other side cannot be sampling them, and they have no reset, so a reset on either side never changes a value that is being taken.
+A reset of one side alone never makes that side write its hold register while the other side takes it:
+
+- The status acknowledge has no reset and keeps following the request during a core reset, so the ring takes the copy held from before the reset, and no answer is pending when the reset ends.
+- After a ring reset the ring discards its first status copy, which may answer a request from before the reset.
+- The ring writes the configuration hold register only at the ``ring_clk`` edge at which it toggles ``cfg_acknowledge``. The core takes the register within three ``clk`` cycles of that toggle, well before the next ``ring_clk`` edge. A core reset that requests again (``cfg_request`` returns to 0) is answered the same way.
+
+``make check-crossing`` sweeps 200 core resets against ``ring_clk`` and 200 ring resets against ``clk`` in a timed simulation, and fails on any take less than one ``clk`` period after a write of its hold register.
 ``busy`` is the OR of every unit's occupancy (port and staging registers, written rows not yet read, full activation halves, a pass in flight, a bank waiting for or in its drain, entries on the bus, FIFO and result port), registered once.
 
 Resets
 ~~~~~~
 
 ``rst_n`` goes through ``mvu_reset_sync`` (two plain flops, bypassed when ``scan_mode`` is high).
-Its output gates ``wgt_ready``, ``act_ready`` and ``res_valid`` directly and resets every top register synchronously.
+Its output gates ``wgt_ready``, ``act_ready`` and ``res_valid`` directly and resets every top register synchronously, except the synchronizers, the hold registers and the status acknowledge (see Ring and crossings).
 The tiles get their reset through one register per column, so a tile enters and leaves reset one cycle after the top, and the minimum of three cycles low is kept.
 In ``scan_mode`` the tile resets follow ``rst_n`` directly.
 ``ring_rst_n`` has its own ``mvu_reset_sync`` on ``ring_clk``, whose output also gates ``ring_out``.
@@ -564,7 +572,7 @@ Latencies at the ports
    * - ``rst_n`` first seen low at edge ``E``
      - ready and ``res_valid`` low after ``E + 1``, core cleared at ``E + 2``
    * - ``rst_n`` first seen high at edge ``R``
-     - ``wgt_ready`` and ``act_ready`` rise 24 to 32 cycles after ``R`` (17 release phases against ``ring_clk``), within the interface's 48
+     - ``wgt_ready`` and ``act_ready`` rise 4 to 32 cycles after ``R``, within the interface's 48
    * - ``ring_update``
      - new ``enable`` in the core after 6 ``ring_clk`` cycles (measured), applied at the next pass start
    * - last row window of a pass
@@ -572,7 +580,7 @@ Latencies at the ports
    * - last weight beat of a pass, weights arriving late
      - first result beat 35 to 38 cycles after the beat is taken
    * - steady state
-     - 512 cycles a block, also across pass boundaries and with ``res_ready`` low on half of the cycles
+     - 512 cycles a block, also across pass boundaries, with ``res_ready`` high on at least half of the cycles of every window of 512 cycles
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -602,7 +610,7 @@ Requests that meet
    * - ring update and configuration response in one ``ring_clk`` cycle
      - the core gets the old ``enable``, the changed level stays set, and the core requests again
    * - core reset while the status is copied
-     - the ring keeps its previous fields or takes the complete hold register, whose contents a core reset does not touch
+     - the core's acknowledge keeps following the request, so the ring takes the hold register written before the reset, and the core writes a new copy only in answer to a request made after the reset
 
 Floorplan
 ---------
