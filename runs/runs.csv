@@ -44,4 +44,4 @@ top_19,mvu_top,"third hold-cell attempt from top_18's inputs: late input port re
 top_20,mvu_top,"top_19's last-ECO database through the swap stage (3 SLVT swaps, no wire changed): setup +11.2 ps at SS and hold +5.6 ps at FF in sign-off; clocks pass (port skew 48.5 ps, slew 50.7 ps at TT); drc open on its tool row; 4,203 hold cells (pending)",11.2,0.0,-,5.6,0,0,3368.5,22357,top_20.rst
 tile_14,mvu_tile,"release 1.1 run: make signoff on a clean checkout of 84545bb; the same layout as tile_13 (final DEF, netlist and views byte for byte); SIGNOFF PASS",93.2,0.0,167.6,6.5,0,0,3172.6,26181,release_1.1.rst
 top_21,mvu_top,"release 1.1 run: make signoff on a clean checkout of 84545bb; the same layout as top_20 (final DEF and netlist byte for byte); SIGNOFF OPEN with only drc open on its tool row, every own check passing but the pending hold cells (4,203)",11.2,0.0,167.6,5.6,0,0,3368.5,22357,release_1.1.rst
-tile_15,mvu_tile,"drn_data minimum output delay -15 ps (was +15 ps) in the specification, SDC and sign-off configuration; rebuilt from synthesis, every recorded figure equal to tile_14s; SIGNOFF PASS; the old SDC fails the corrected configurations sdc check",93.2,0.0,167.6,6.5,0,0,3172.6,26181,tile_15.rst
+tile_15,mvu_tile,"drn_data minimum output delay -15 ps (was +15 ps) in the specification, SDC and sign-off configuration; rebuilt from synthesis, every recorded figure equal to tile_14's; SIGNOFF PASS; the old SDC fails the corrected configuration's sdc check",93.2,0.0,167.6,6.5,0,0,3172.6,26181,tile_15.rst
