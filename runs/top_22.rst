@@ -75,7 +75,11 @@ Sign-off
 - clocks pass: port skew 44.6 ps at SS against 58.8 ps (0 of 852 port registers over), clock slew 50.0 ps at TT, mean ``clk`` arrival 620.5 ps at SS;
 - power 181.0 mW at TT on the workload, IR drop 0.72% on VDD and 0.83% on VSS against 1.5%;
 - drc stays open on its tool row: 736 M4.S.2 markers in 240 windows, no other rule beyond a stock block's;
-- record fails on the cell area alone (3,255.6 um2 against top_20's 3,368.5 um2 within 67.4), the layout being a new one; runs/signoff.csv was recorded again from this layout.
+- record fails on the cell area alone (3,255.6 um2 against top_20's 3,368.5 um2 within 67.4), the layout being a new one.
+
+With the two misses below listed in signoff/pending, ``signoff run signoff/mvu_top.toml --record -j 10`` on the same database recorded runs/signoff.csv again and gave::
+
+    SIGNOFF OPEN mvu_top (not signed off): 26 passed; open: drc, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
 Cause of the two misses
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -89,7 +93,12 @@ The flow's sessions read +7.4 ps there, because they count the port budgets from
 Release 1.1's placement (top_21) had no such net, and its sign-off passed both checks.
 
 Both rows stand in signoff/pending with their figures.
-The mend is a clock ECO on the routed database that gives the four far loads a short wire from a buffer beside them; it has not been run into this record.
+
+One clock ECO was tried on a copy of the routed database, with a scratch script that is not in the repository: every clock-tree sink farther than 150 um from its driver moves to another net of the same clock and tree level whose wire already passes near it.
+Only ``ring_clk`` matched, and its four far loads moved to ``clkbuf_1_0_0_ring_clk``'s net, 4.4 um from them and at the same depth as that buffer's own four loads.
+The router's ECO mode, which keeps the untouched wires, did not converge: its passes over the whole die ended at 266 and then 222 violations (M1 and M2 spacing), and its third pass stopped on ``[ERROR DRT-1231]`` (``tiles\[15\].u_wgt_mem.rdata\[8\]$_DFF_P_/SE does not have access point``), as in top_18.
+The run was stopped after 46 minutes with no routed result, so nothing about the new tree was measured.
+The next attempt makes the change before the route, in the clock tree stage, or routes the ECO from the guides as the flow's ECOs do.
 
 Own checks
 ----------
@@ -148,4 +157,4 @@ Before and after
      - 718
      - 736
 
-What was not done: the clock ECO for the ``ring_clk`` net, the flat FF session in ``shift``, and a trace of why the hold cells fell.
+What was not done: a routed clock ECO for the ``ring_clk`` net, the flat FF session in ``shift``, and a trace of why the hold cells fell.

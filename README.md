@@ -11,7 +11,7 @@ The design in this checkout repairs two faults of release 1.1: after a core rese
 `make signoff` rebuilt both levels with them (runs tile_15 and top_22; runs/tile_15.rst, runs/top_22.rst).
 The tile gives SIGNOFF PASS on tile_14's layout with the corrected budget.
 The new top has setup +28.7 ps at SS and 2,999 hold cells, which meets release 1.1's target of 3,500, and passes every own check but flat timing at FF.
-One long net of its `ring_clk` tree leaves four clock buffer inputs at up to 333 ps of slew against the Liberty's 320 ps and a hold miss of -10.5 ps at FF from `ring_in` (sign-off and flat timing alike); both stand in signoff/pending with drc's tool row, and a clock ECO on the routed database that shortens that net is the next work.
+One long net of its `ring_clk` tree leaves four clock buffer inputs at up to 333 ps of slew against the Liberty's 320 ps and a hold miss of -10.5 ps at FF from `ring_in` (sign-off and flat timing alike); both stand in signoff/pending beside drc's tool row, so the top's `signoff run` gives SIGNOFF OPEN, and a clock ECO that shortens that net is the next work (one try in the router's ECO mode did not converge).
 Until it passes, the macro handed over is release 1.1's.
 Release 1.1 is commit `84545bb` (tag `v1.1`; `make signoff` and `make handoff` on a clean checkout, runs tile_14 and top_21; doc/release_1.1.rst, runs/release_1.1.rst): the tile's whole `signoff run` gives SIGNOFF PASS at 56.160 x 79.110 um, and the top's gives SIGNOFF OPEN at 515.214 x 225.180 um, 28 checks passing, slack among them (setup +11.2 ps at SS, hold +5.6 ps at FF), with only drc open on its tool row and every marker inside the kit's SRAM abstract (`make check-sram-markers` passes).
 In release 1.1 every own check passed but one: its top holds 4,203 hold cells against release 1.1's target of 3,500, missed after three attempts (top_22 meets it).
@@ -79,7 +79,7 @@ The hold cells of the top are reduced at their causes: the top's chains are take
 | port register offset from the mean, routed, SS | within 58.8 ps | within 58.8 ps, 48.5 ps worst (PORT_CLOCK PASS) | 44.6 ps worst (sign-off clocks) | top_21 |
 | `clk` insertion at the port registers, SS | 728.7 ps at global route, 669.0 ps routed | 685.7 ps at global route, 656.2 ps routed | 621.4 ps routed | top_19, top_21 |
 | SLVT share, tile / top | 0.28% / 0.27% | 0.22% / 0.19% | 0.22% / 0.17% | tile_14, top_21 |
-| top sign-off | SIGNOFF OPEN, drc on its tool row | SIGNOFF OPEN, drc on its tool row (718 M4.S.2 markers, all inside the SRAM abstract) | SIGNOFF FAIL on `ring_clk` slew and the `ring_in` hold, both pending; drc on its tool row (736 markers) | top_21 |
+| top sign-off | SIGNOFF OPEN, drc on its tool row | SIGNOFF OPEN, drc on its tool row (718 M4.S.2 markers, all inside the SRAM abstract) | SIGNOFF OPEN: `ring_clk` slew and the `ring_in` hold pending, drc on its tool row (736 markers, all inside the SRAM abstract) | top_21 |
 | top hand-off Liberty against the routed top, input hold | `write_timing_model`, one late table an arc: 13.6 to 50.0 ps better, `ring_out` 267.6 to 370.5 ps better | measured early and late tables (`flow/views_liberty.tcl`): -9.1 to +3.0 ps at SS, -5.0 to +2.6 ps at FF; `ring_out` 10.5 ps worse; read-back passes | -9.4 to +3.6 ps at SS, -5.3 to +2.7 ps at FF; read-back passes | top_21 |
 
 The 1.1 top was routed to GDS first in top_18 and top_19, whose last ECO routes from the guides (the router's ECO mode left 746 violations) and resizes clock drivers whose clock pins see more than 58 ps of slew at SS.
