@@ -9,10 +9,12 @@ Each tile has four lanes, so the engine completes 64 fused BF16 multiply-adds in
 The engine is **not signed off**: the tile is, and the top is not.
 The design in this checkout repairs two faults of release 1.1: after a core reset the core could rewrite its status copy while the ring took it (specification, Ring and crossings; `make check-crossing`), and the tile's minimum output delay on `drn_data` had the wrong sign (specification, Tile port budgets).
 `make signoff` rebuilt both levels with them (runs tile_15 and top_22; runs/tile_15.rst, runs/top_22.rst).
-The tile gives SIGNOFF PASS on tile_14's layout with the corrected budget.
+The tile gives SIGNOFF PASS with the corrected budget and every recorded figure of tile_14.
 The new top has setup +28.7 ps at SS and 2,999 hold cells, which meets release 1.1's target of 3,500, and passes every own check but flat timing at FF.
 One long net of its `ring_clk` tree leaves four clock buffer inputs at up to 333 ps of slew against the Liberty's 320 ps and a hold miss of -10.5 ps at FF from `ring_in` (sign-off and flat timing alike); both stand in signoff/pending beside drc's tool row, so the top's `signoff run` gives SIGNOFF OPEN, and a clock ECO that shortens that net is the next work (one try in the router's ECO mode did not converge).
 Until it passes, the macro handed over is release 1.1's.
+This checkout rebuilds with `make THREADS=10 CHECK_THREADS=3 signoff && make handoff`, about four hours.
+
 Release 1.1 is commit `84545bb` (tag `v1.1`; `make signoff` and `make handoff` on a clean checkout, runs tile_14 and top_21; doc/release_1.1.rst, runs/release_1.1.rst): the tile's whole `signoff run` gives SIGNOFF PASS at 56.160 x 79.110 um, and the top's gives SIGNOFF OPEN at 515.214 x 225.180 um, 28 checks passing, slack among them (setup +11.2 ps at SS, hold +5.6 ps at FF), with only drc open on its tool row and every marker inside the kit's SRAM abstract (`make check-sram-markers` passes).
 In release 1.1 every own check passed but one: its top holds 4,203 hold cells against release 1.1's target of 3,500, missed after three attempts (top_22 meets it).
 Its flat timing passes in both modes at both corners with every endpoint timed.
