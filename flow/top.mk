@@ -333,14 +333,21 @@ TOP_LAST_ECO_HOLD_MARGIN ?= 10
 TOP_LAST_ECO_SETUP_MARGIN ?= 15
 # clock pin slew at SS (ps) above which the last ECO resizes a clock net's driver
 TOP_LAST_ECO_CLOCK_SLEW ?= 58
+# clock tree sinks farther than this from their driver (um) move to a driver of
+# the same level whose net passes within TOP_LAST_ECO_SHORT_WIRE (um) of them
+# (flow/top_clock_moves.tcl; top_22's ring_clk net: four sinks 200 um away)
+TOP_LAST_ECO_FAR_SINK ?= 150
+TOP_LAST_ECO_SHORT_WIRE ?= 20
 $(TOP_DIR)/stamps/6_3_eco: $(TOP_DIR)/6_2_reroute.odb
 $(TOP_DIR)/stamps/6_3_eco: STAMP_INPUTS = $(TOP_DIR)/6_2_reroute.odb flow/top_eco_last.tcl flow/top_eco_session.tcl flow/eco.tcl flow/top_port_clock.tcl \
-	$(TOP_TIMING_SCRIPTS)
+	flow/top_clock_moves.tcl $(TOP_TIMING_SCRIPTS)
 $(TOP_DIR)/stamps/6_3_eco: STAMP_SETTINGS = $(TOP_LAST_ECO_HOLD_MARGIN) $(TOP_LAST_ECO_SETUP_MARGIN) $(TOP_LAST_ECO_CLOCK_SLEW) $(TOP_ECO_SLEW_MARGIN) \
+	$(TOP_LAST_ECO_FAR_SINK) $(TOP_LAST_ECO_SHORT_WIRE) \
 	$(TOP_ROUTE_ITERATIONS) $(TOP_ROUTING_ADJUSTMENT) $(TOP_ECO_ROUTE) $(TOP_HOLD_CELLS)
 $(TOP_DIR)/6_3_eco.odb: $(TOP_DIR)/stamps/6_3_eco
 	$(call top_stage,top_eco_last,6_3_eco,TOP_TEST_FREE=1 TOP_LAST_ECO_HOLD_MARGIN=$(TOP_LAST_ECO_HOLD_MARGIN) \
-		TOP_LAST_ECO_SETUP_MARGIN=$(TOP_LAST_ECO_SETUP_MARGIN) TOP_LAST_ECO_CLOCK_SLEW=$(TOP_LAST_ECO_CLOCK_SLEW) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules)
+		TOP_LAST_ECO_SETUP_MARGIN=$(TOP_LAST_ECO_SETUP_MARGIN) TOP_LAST_ECO_CLOCK_SLEW=$(TOP_LAST_ECO_CLOCK_SLEW) \
+		TOP_LAST_ECO_FAR_SINK=$(TOP_LAST_ECO_FAR_SINK) TOP_LAST_ECO_SHORT_WIRE=$(TOP_LAST_ECO_SHORT_WIRE) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules)
 	@grep -H '_wns_' $(TOP_REPORTS)/6_3_*eco*.txt
 
 # threshold-voltage swaps on the last ECO's route, which change no wire

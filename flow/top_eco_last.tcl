@@ -9,12 +9,15 @@
 # nets in the ECO mode and ended with 746 M1/M2 spacing violations over the
 # spine after three DRT-1231 restarts; the first ECO's route from the guides
 # ended clean. A route from the guides moves slack by some picoseconds (top_18's
-# first ECO: setup +7.1 ps placed, -5.2 ps routed), hence the setup margin. With
-# nothing to repair the database passes through unchanged.
+# first ECO: setup +7.1 ps placed, -5.2 ps routed), hence the setup margin. Clock
+# sinks far from their tree driver move to a nearer driver of the same level
+# first (flow/top_clock_moves.tcl), so that the repair times the tree as it will
+# be routed. With nothing to move or repair the database passes through unchanged.
 
 set eco_input 6_2_reroute.odb
 set eco_check_sdc 6_3_check_sdc.txt
 source $::env(FLOW_DIR)/top_eco_session.tcl
+source $::env(FLOW_DIR)/top_clock_moves.tcl
 
 proc slew_misses {} {
     sta::redirect_string_begin
@@ -100,9 +103,16 @@ set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]]
 set slew [slew_misses]
 puts [format "last eco: setup %.1f ps at SS, hold %.1f ps, slew misses %d" $setup $hold $slew]
 set clock [clock_misses]
+set moves [clock_far_sink_moves $::env(TOP_LAST_ECO_FAR_SINK) $::env(TOP_LAST_ECO_SHORT_WIRE)]
 
-if {$hold < 0 || $setup < 0 || $slew || $clock} {
+if {$hold < 0 || $setup < 0 || $slew || $clock || [llength $moves]} {
     eco_begin
+    # The moved sinks' nets are estimated from the placement in the repair, as
+    # every changed net is (eco_repair).
+    set moved_nets [clock_apply_moves $moves]
+    if {[llength $moves]} {
+        set clock [clock_misses]
+    }
     if {$clock} {
         for {set pass 1} {$pass <= 3} {incr pass} {
             set resized [clock_resizes]
@@ -124,7 +134,7 @@ if {$hold < 0 || $setup < 0 || $slew || $clock} {
     }
     set stage 6_3_eco_placed
     source $::env(FLOW_DIR)/timing.tcl
-    eco_end {}
+    eco_end $moved_nets
     if {$::env(TOP_ECO_ROUTE) eq "guides"} {
         eco_strip_wires
     } elseif {$::env(TOP_ECO_ROUTE) ne "incremental"} {
