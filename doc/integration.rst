@@ -267,7 +267,7 @@ Each of these stands open in the sign-off's pending list, from run top_21:
 After a core reset, release 1.1's core can rewrite its status copy while the ring takes it, and after some resets the two sides keep exchanging a copy at every ``ring_clk`` cycle until the next core reset.
 So a status capture after a core reset may, rarely, mix old and new bits or go metastable (11 of 3,660 takes in a sweep of 200 resets in simulation).
 A chip should read the status twice after a core reset and use it when both reads agree.
-The design after release 1.1 repairs this (runs/top_22.rst), but its layout is not yet a release.
+The design after release 1.1 repairs this (runs/top_22.rst, runs/top_23.rst), but its layout is not yet a release.
 
 The hand-off itself has these limits:
 

@@ -7,7 +7,7 @@
 # 56.7 fF, gave its far end 333 ps of slew at SS against the Liberty's 320 ps,
 # and made the registers behind it late enough to miss hold from ring_in by
 # 10.5 ps at FF. The slew is the wire's: a BUFx24 in place of the BUFx12 left
-# 320 ps at SS, so no resize mends it. The other level-one buffer's net,
+# 319.8 ps at SS, so no resize mends it. The other level-one buffer's net,
 # clknet_1_0_0_ring_clk, already passes 4.4 um from those four loads.
 #
 # clock_far_sink_moves finds, on every clock net driven from a clock port

@@ -46,3 +46,4 @@ tile_14,mvu_tile,"release 1.1 run: make signoff on a clean checkout of 84545bb; 
 top_21,mvu_top,"release 1.1 run: make signoff on a clean checkout of 84545bb; the same layout as top_20 (final DEF and netlist byte for byte); SIGNOFF OPEN with only drc open on its tool row, every own check passing but the pending hold cells (4,203)",11.2,0.0,167.6,5.6,0,0,3368.5,22357,release_1.1.rst
 tile_15,mvu_tile,"drn_data minimum output delay -15 ps (was +15 ps) in the specification, SDC and sign-off configuration; rebuilt from synthesis, every recorded figure equal to tile_14's; SIGNOFF PASS; the old SDC fails the corrected configuration's sdc check",93.2,0.0,167.6,6.5,0,0,3172.6,26181,tile_15.rst
 top_22,mvu_top,"the status crossing repaired (acknowledge follows the request through a core reset), new synthesis and layout on release 1.1's flow; make signoff: setup +28.7 ps, 2,999 hold cells (target met), but one long ring_clk net leaves four buffer inputs at 333 ps of slew and ring_in at -10.5 ps hold at FF (pending); drc on its tool row; hand-off read back",28.7,0.0,167.6,-10.5,0,0,3255.6,21215,top_22.rst
+top_23,mvu_top,"top_22 from the last ECO on, which now moves clock tree sinks over 150 um from their driver to a nearer driver of the same level (ring_clk's four far loads) and repairs hold behind the move; SIGNOFF OPEN with only drc open on its tool row (29 passed); every own check passes, flat timing included; 3,005 hold cells; hand-off read back",19.5,0.0,167.6,3.1,0,0,3256.2,21221,top_23.rst

@@ -158,3 +158,5 @@ Before and after
      - 736
 
 What was not done: a routed clock ECO for the ``ring_clk`` net, the flat FF session in ``shift``, and a trace of why the hold cells fell.
+
+The ``ring_clk`` net was mended in the last ECO of the next run, top_23 (runs/top_23.rst).

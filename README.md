@@ -4,26 +4,28 @@ Shoreline-MVU is the BF16 matrix-vector engine of our inference accelerator, bui
 The macro `mvu_top` holds 16 copies of one hardened tile, `mvu_tile`, in two mirrored rows about a spine of 17 SRAMs.
 Each tile has four lanes, so the engine completes 64 fused BF16 multiply-adds into FP32 a cycle, bit-exact to IEEE 754 with one rounding and five sticky flags.
 
-![placed top (top_22)](runs/top_place.png)
+![placed top (top_22 and top_23)](runs/top_place.png)
 
-The engine is **not signed off**: the tile is, and the top is not.
+The engine is **not signed off**: the tile is, and the top's `signoff run` gives SIGNOFF OPEN with only drc open, on its tool row (below).
 The design in this checkout repairs two faults of release 1.1: after a core reset the core could rewrite its status copy while the ring took it (specification, Ring and crossings; `make check-crossing`), and the tile's minimum output delay on `drn_data` had the wrong sign (specification, Tile port budgets).
-`make signoff` rebuilt both levels with them (runs tile_15 and top_22; runs/tile_15.rst, runs/top_22.rst).
+`make signoff` rebuilt both levels with them (runs tile_15 and top_22; runs/tile_15.rst, runs/top_22.rst), and top_22 left one long net of its `ring_clk` tree at 333 ps of slew against 320 ps and `ring_in` at -10.5 ps of hold at FF.
+The top's last ECO now moves clock tree sinks that stand far from their driver to a nearer driver of the same level (`flow/top_clock_moves.tcl`), and top_23 is top_22 rebuilt from that stage on (runs/top_23.rst).
 The tile gives SIGNOFF PASS with the corrected budget and every recorded figure of tile_14.
-The new top has setup +28.7 ps at SS and 2,999 hold cells, which meets release 1.1's target of 3,500, and passes every own check but flat timing at FF.
-One long net of its `ring_clk` tree leaves four clock buffer inputs at up to 333 ps of slew against the Liberty's 320 ps and a hold miss of -10.5 ps at FF from `ring_in` (sign-off and flat timing alike); both stand in signoff/pending beside drc's tool row, so the top's `signoff run` gives SIGNOFF OPEN, and a clock ECO that shortens that net is the next work (one try in the router's ECO mode did not converge).
-Until it passes, the macro handed over is release 1.1's.
+The top, top_23, gives SIGNOFF OPEN with 29 checks passing and only drc open on its tool row, as release 1.1's top did: setup +19.5 ps at SS, hold +3.1 ps at FF, no electrical limit broken, 3,005 hold cells against release 1.1's target of 3,500.
+`make signoff` passes every own check on it, flat timing at both corners in both modes among them (hold +2.5 ps at FF, the accumulate loop +167.6 ps in each of the 16 tiles), and gives the `clk` insertion at the port registers as 621.6 ps against the specification's 400 ps (pending, below).
+Its hand-off was written and read back.
+It has not yet been rebuilt from a clean checkout, which a release needs, so the last release is still 1.1, whose status fault a chip works round by reading the status twice (integration notes, Known limitations).
 This checkout rebuilds with `make THREADS=10 CHECK_THREADS=3 signoff && make handoff`, about four hours.
 
 Release 1.1 is commit `84545bb` (tag `v1.1`; `make signoff` and `make handoff` on a clean checkout, runs tile_14 and top_21; doc/release_1.1.rst, runs/release_1.1.rst): the tile's whole `signoff run` gives SIGNOFF PASS at 56.160 x 79.110 um, and the top's gives SIGNOFF OPEN at 515.214 x 225.180 um, 28 checks passing, slack among them (setup +11.2 ps at SS, hold +5.6 ps at FF), with only drc open on its tool row and every marker inside the kit's SRAM abstract (`make check-sram-markers` passes).
-In release 1.1 every own check passed but one: its top holds 4,203 hold cells against release 1.1's target of 3,500, missed after three attempts (top_22 meets it).
+In release 1.1 every own check passed but one: its top holds 4,203 hold cells against release 1.1's target of 3,500, missed after three attempts (top_22 and top_23 meet it).
 Its flat timing passes in both modes at both corners with every endpoint timed.
-The `clk` insertion at the port registers, 656.2 ps in release 1.1 and 621.4 ps in top_22 against the specification's 400 ps, stays pending after three attempts of different kinds (design review R11, runs/top_15.rst); release 1.1's own bound, no worse than 1.0's 669 ps, is met.
+The `clk` insertion at the port registers, 656.2 ps in release 1.1 and 621.6 ps in top_23 against the specification's 400 ps, stays pending after three attempts of different kinds (design review R11, runs/top_15.rst); release 1.1's own bound, no worse than 1.0's 669 ps, is met.
 It rebuilds with `git checkout 84545bb && make THREADS=10 CHECK_THREADS=3 signoff && make handoff` in a clean checkout, about four hours.
 
 Release 1.0 is commit `2888f0c` (tag `v1.0`): `make signoff` on a clean checkout rebuilt both levels in tile_12 and top_16 to tile_10's and top_14's layouts and sign-off figures, and `make handoff` wrote and read back the views (doc/release_1.0.rst, runs/release_1.0.rst).
 It rebuilds with `git checkout 2888f0c && make THREADS=10 CHECK_THREADS=4 signoff && make handoff` in a clean checkout, about four and a half hours; its sign-off configurations and the locked limits in that commit are the ones it is judged by.
-The table below gives release 1.0's figures; the section "Release 1.1" gives 1.1's and top_22's beside them. The routed picture below is top_22's.
+The table below gives release 1.0's figures; the section "Release 1.1" gives 1.1's and top_23's beside them. The routed picture below is top_23's; top_23 shares top_22's placement, pictured above.
 
 ![routed top](runs/top_routed.png)
 
@@ -65,7 +67,7 @@ Release 1.1 takes both outlines down at the same function, frequency and targets
 The tile starts at 70% in an outline of its own (the specification's 62% stays release 1.0's), and the top's spine takes the activation SRAM, so the west end is only its port band.
 The hold cells of the top are reduced at their causes: the top's chains are taken leaf by leaf once the clock tree is built, input port registers are aimed early, and the ECO's margin is back at 10 ps.
 
-| figure | release 1.0 (tile_12, top_16) | release 1.1 (tile_14, top_21) | after 1.1 (tile_15, top_22) | record of 1.1 |
+| figure | release 1.0 (tile_12, top_16) | release 1.1 (tile_14, top_21) | after 1.1 (tile_15, top_23) | record of 1.1 |
 |---|---|---|---|---|
 | tile outline | 59.616 x 84.240 um, 5,022.1 um2 | 56.160 x 79.110 um, 4,442.8 um2, 11.5% less (target at most 4,520) | as 1.1 | tile_13 |
 | tile cells, routed | 26,131, 63.5% of the core | 26,181, 71.9% of the core | 26,181 | tile_13 |
@@ -73,24 +75,25 @@ The hold cells of the top are reduced at their causes: the top's chains are take
 | tile static IR drop / power | 0.285% / 7.15 mW | 0.293% / 7.15 mW | 0.293% / 7.15 mW | tile_14 |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | tile_14 |
 | top outline | 576.288 x 231.660 um, 133,503 um2 | 515.214 x 225.180 um, 116,016 um2, 13.1% less (target at most 116,100) | as 1.1 | top_18 |
-| top cells, routed | 25,341 of its own, 3,708.5 um2 | 22,357 of its own, 3,368.5 um2 | 21,215 of its own, 3,255.6 um2 | top_21 |
-| top hold cells | 4,799 at global route (top_11d), 6,982 routed | 3,554 at global route, 4,203 routed (target at most 3,500, pending after three attempts) | 2,999 routed, target met | top_19, top_21 |
-| top setup at SS / hold at FF (sign-off) | +17.2 / +4.3 ps | +11.2 / +5.6 ps (+6.6 ps at registers in both modes, +5.6 ps at `ring_out`) | +28.7 / -10.5 ps (`ring_in` to `u_ring.ring_word_q[31]`, 3 endpoints, pending) | top_21 |
+| top cells, routed | 25,341 of its own, 3,708.5 um2 | 22,357 of its own, 3,368.5 um2 | 21,221 of its own, 3,256.2 um2 | top_21 |
+| top hold cells | 4,799 at global route (top_11d), 6,982 routed | 3,554 at global route, 4,203 routed (target at most 3,500, pending after three attempts) | 3,005 routed, target met | top_19, top_21 |
+| top setup at SS / hold at FF (sign-off) | +17.2 / +4.3 ps | +11.2 / +5.6 ps (+6.6 ps at registers in both modes, +5.6 ps at `ring_out`) | +19.5 / +3.1 ps (hold at a tile input in both modes) | top_21 |
 | top power at TT / static IR drop | 181.3 mW / 0.71% | 181.9 mW / 0.85% (VSS), 0.67% (VDD) | 181.0 mW / 0.83% (VSS), 0.72% (VDD) | top_21 |
-| top clock slew at TT | under 60 ps | 50.7 ps, 0 of 4,437 clock pins over | 50.0 ps at the clock pins; four `ring_clk` buffer inputs at up to 333 ps at SS against the Liberty's 320 ps (pending) | top_21 |
-| port register offset from the mean, routed, SS | within 58.8 ps | within 58.8 ps, 48.5 ps worst (PORT_CLOCK PASS) | 44.6 ps worst (sign-off clocks) | top_21 |
-| `clk` insertion at the port registers, SS | 728.7 ps at global route, 669.0 ps routed | 685.7 ps at global route, 656.2 ps routed | 621.4 ps routed | top_19, top_21 |
+| top clock slew at TT | under 60 ps | 50.7 ps, 0 of 4,437 clock pins over | 48.2 ps, 0 of 4,437 clock pins over; no pin over the Liberty's 320 ps at any corner | top_21 |
+| port register offset from the mean, routed, SS | within 58.8 ps | within 58.8 ps, 48.5 ps worst (PORT_CLOCK PASS) | 44.2 ps worst (sign-off clocks), PORT_CLOCK PASS | top_21 |
+| `clk` insertion at the port registers, SS | 728.7 ps at global route, 669.0 ps routed | 685.7 ps at global route, 656.2 ps routed | 621.6 ps routed | top_19, top_21 |
 | SLVT share, tile / top | 0.28% / 0.27% | 0.22% / 0.19% | 0.22% / 0.17% | tile_14, top_21 |
-| top sign-off | SIGNOFF OPEN, drc on its tool row | SIGNOFF OPEN, drc on its tool row (718 M4.S.2 markers, all inside the SRAM abstract) | SIGNOFF OPEN: `ring_clk` slew and the `ring_in` hold pending, drc on its tool row (736 markers, all inside the SRAM abstract) | top_21 |
-| top hand-off Liberty against the routed top, input hold | `write_timing_model`, one late table an arc: 13.6 to 50.0 ps better, `ring_out` 267.6 to 370.5 ps better | measured early and late tables (`flow/views_liberty.tcl`): -9.1 to +3.0 ps at SS, -5.0 to +2.6 ps at FF; `ring_out` 10.5 ps worse; read-back passes | -9.4 to +3.6 ps at SS, -5.3 to +2.7 ps at FF; read-back passes | top_21 |
+| top sign-off | SIGNOFF OPEN, drc on its tool row | SIGNOFF OPEN, drc on its tool row (718 M4.S.2 markers, all inside the SRAM abstract) | SIGNOFF OPEN, drc on its tool row (736 markers, all inside the SRAM abstract) | top_21 |
+| top hand-off Liberty against the routed top, input hold | `write_timing_model`, one late table an arc: 13.6 to 50.0 ps better, `ring_out` 267.6 to 370.5 ps better | measured early and late tables (`flow/views_liberty.tcl`): -9.1 to +3.0 ps at SS, -5.0 to +2.6 ps at FF; `ring_out` 10.5 ps worse; read-back passes | -9.6 to +3.6 ps at SS, -5.4 to +2.8 ps at FF; read-back passes | top_21 |
 
 The 1.1 top was routed to GDS first in top_18 and top_19, whose last ECO routes from the guides (the router's ECO mode left 746 violations) and resizes clock drivers whose clock pins see more than 58 ps of slew at SS.
 top_18 failed sign-off on clock slew (4 pins at 60.6 ps at TT on one long leaf) and on 60 late `scan_in` port registers; top_19, whose late input port registers take clock branches of their own (`TOP_PORT_BRANCHES = 1`, now the default), passes both, but its last ECO's route moved setup from +24.9 to -22.9 ps and sign-off read -7.0 ps on one endpoint.
 A swap stage behind the last ECO (`make top-swap`) mends setup with SLVT twins, which change no wire, judged one corner and mode a session as sign-off reads them: on top_19's database (top_20) three swaps took sign-off's setup to +11.2 ps with hold unchanged (runs/top_20.rst).
 The release run rebuilt top_20's layout byte for byte as top_21 and tile_13's as tile_14 (runs/release_1.1.rst).
 Three attempts at the hold cells are recorded (top_18, top_18g, top_19); the target of 3,500 is missed by 703 in the best, top_19, whose layout is the release's (4,203 routed), and is pending.
-The third column is the design after 1.1, with the repaired status crossing (tile_15, top_22; runs/tile_15.rst, runs/top_22.rst); its hand-off was written and read back, but it is not a release.
-Open after 1.1: the `ring_clk` net of top_22 that misses slew and hold (pending; a clock ECO is the fix), the hold cells of the 1.1 release (4,203; top_22 holds 2,999), the short-net estimate of the ECO (not corrected), and the flow's sessions before the swap stage, which read the SDC before the extraction and so count the port budgets from another register than sign-off (input setup at SS 26.8 ps worse, input hold at FF 11.8 ps better than sign-off reads on top_19's layout), so the flow's stage reports differ from sign-off on port paths.
+The third column is the design after 1.1, with the repaired status crossing (tile_15, top_23; runs/tile_15.rst, runs/top_22.rst, runs/top_23.rst); its hand-off was written and read back, but it is not a release.
+Its first layout, top_22, left one level-one buffer of the `ring_clk` tree by the ring pins driving four loads 200 um away in the spine, which gave 333 ps of slew at SS, a wire's slew that no resize of the driver mends (a BUFx24 still gave 320 ps); the last ECO now moves such sinks to the net of the same level that passes 4.4 um from them, and repairs hold behind the move (13 hold buffers), so top_23 passes every check of the sign-off command but drc's tool row.
+Open after 1.1: a release built from a clean checkout with the repairs, the short-net estimate of the ECO (not corrected), and the flow's sessions before the swap stage, which read the SDC before the extraction and so count the port budgets from another register than sign-off (input setup at SS 26.8 ps worse, input hold at FF 11.8 ps better than sign-off reads on top_19's layout), so the flow's stage reports differ from sign-off on port paths.
 
 ## RTL freeze
 
@@ -101,11 +104,10 @@ A later RTL change needs a reason from a report, a review or a failing test.
 
 ## What is closed and what is open
 
-Closed: release 1.1 (commit `84545bb`, built and checked from a clean checkout in tile_14 and top_21) at both smaller outlines, with every target of 1.0 met but the pending ones below; release 1.0 (commit `2888f0c`, rebuilt and checked from a clean checkout in tile_12 and top_16), the specification, interface, reference model and RTL of both levels, the testbench with its 12 runs, coverage and mutants, the tile, which is signed off, and at the top every check of the sign-off command but drc (top_14: setup, hold, electrical limits, clock slew, LVS, routing, IR), flat timing in both modes, the port register offsets and the scan chains.
+Closed: release 1.1 (commit `84545bb`, built and checked from a clean checkout in tile_14 and top_21) at both smaller outlines, with every target of 1.0 met but the pending ones below; after 1.1, the status crossing and the tile's `drn_data` budget repaired, with the tile signed off again (tile_15) and the top at release 1.1's sign-off state, every own check passing (top_23, not yet a release); release 1.0 (commit `2888f0c`, rebuilt and checked from a clean checkout in tile_12 and top_16), the specification, interface, reference model and RTL of both levels, the testbench with its 12 runs, coverage and mutants, the tile, which is signed off, and at the top every check of the sign-off command but drc (top_14: setup, hold, electrical limits, clock slew, LVS, routing, IR), flat timing in both modes, the port register offsets and the scan chains.
 
 Open:
-- the `ring_clk` net of top_22, the layout with the repaired status crossing: one level-one buffer of the tree by the ring pins drives four loads about 200 um away beside the ring's registers, so four clock buffer inputs see up to 333 ps of slew at SS against 320 ps, and `ring_in` misses hold at FF by 10.5 ps on three endpoints; pending, with a clock ECO on the routed database as the fix (runs/top_22.rst);
-- the hold cells: release 1.1's top holds 4,203 hold cells among its 22,357 (top_21), against its target of 3,500, after three attempts (top_18, top_18g, top_19; runs/top_19.rst), and release 1.0's held 6,982 among its 25,341 (top_14). For release 1.0: Hold falls from global route to route by a median of 40 to 61 ps on the read data of columns 6 and 7, because the main tree comes out lighter routed than estimated and those columns' tile clock branches slower (design review C12), so the ECO repairs on the route's extraction; its 15 ps margin took about 1,000 more cells than top_13's 10 ps and still left one endpoint at -3.2 ps after its route from the guides, which the last ECO mended; 13.4 ps of that 18.2 ps loss comes from the placement estimate, which the ECO reads for the nets it splits and which rates the short nets beside the read register and its hold cell about 1.8 fF heavier than routed (design review C13);
+- the hold cells of the releases: release 1.1's top holds 4,203 hold cells among its 22,357 (top_21), against its target of 3,500, after three attempts (top_18, top_18g, top_19; runs/top_19.rst), and release 1.0's held 6,982 among its 25,341 (top_14); top_23 holds 3,005, and why the count fell from top_21's has not been traced. For release 1.0: Hold falls from global route to route by a median of 40 to 61 ps on the read data of columns 6 and 7, because the main tree comes out lighter routed than estimated and those columns' tile clock branches slower (design review C12), so the ECO repairs on the route's extraction; its 15 ps margin took about 1,000 more cells than top_13's 10 ps and still left one endpoint at -3.2 ps after its route from the guides, which the last ECO mended; 13.4 ps of that 18.2 ps loss comes from the placement estimate, which the ECO reads for the nets it splits and which rates the short nets beside the read register and its hold cell about 1.8 fF heavier than routed (design review C13);
 - the ECO's time: a round routes the whole top again from the guides, 39 minutes on 12 threads with the machine to itself (top_14); the router's ECO mode stalled at 484 violations in top_12, and holding the untouched nets as special wiring was no faster on a tile test (runs/top_13.rst);
 - drc, a tool row: the sign-off run draws the kit's `fakeram_256x64`, which has no GDS, from its LEF into every deck window, and the abstract's own signal pins stand 24 nm from its supply bars, so the deck gives M4.S.2 markers that no stream of ours can remove (an empty SRAM cell still gave 644, top_12); `make check-sram-markers` stands in and passes only when every marker is a gap inside one SRAM's abstract, and passed on top_14's whole run, 562 markers (design review C9);
 - the 400 ps insertion budget at the top's port registers (656.2 ps in release 1.1's top_21), which three attempts of different kinds missed: the west pin, 669.0 ps mean routed (top_14); the pin at the middle of the north edge, 539.2 ps at global route (top_15c; 532.0 ps in top_10's flow); and SLVT clock cells in both levels' trees, which took the tile's insertion from 210.6 to 184.2 ps (tile_11) and the port registers to 683.5 ps (west) and 554.4 ps (north) at global route (top_15b, top_15e). Sign-off holds the port registers within 58.8 ps of the mean over the top's registers, which the tree balances to the tiles' flops, so the insertion is at least the farthest tile branch (285 to 556 um at 0.5 to 0.8 ps/um at SS) plus the tile's own insertion (runs/top_15.rst, design review R11).
