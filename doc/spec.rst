@@ -1167,6 +1167,7 @@ In the other, every lane takes an infinite weight and keeps the infinity to its 
 The top-level testbench (``tb/mvu_tb.sv``) drives the streams from those files with seeded valid and ready timing and compares every result beat exactly.
 Its runs and the design review findings they cover are listed in the design review table.
 The tile is tested where it stands, inside the top.
+Its RTL ports are also checked alone, at three and at four lanes (``scripts/tile_ports.sh``), because the bench runs on the stitched netlists as well, where ``scan_out`` comes from the last flip-flop of each chain and not from the RTL's tie.
 
 The run ``reset_phase`` covers a case that the other runs do not reach.
 A core reset leaves the L3 registers of every lane holding the operation that was in L3, with its valid cleared.
@@ -1175,6 +1176,15 @@ If the weights arrive late, bank 1 is preloaded as well, and a write back that i
 The run uses the first four passes of ``ieee`` and resets four times during pass 3 (bank 1), one cycle later against the row windows each time, so that every token context is caught in L3 once.
 After each reset the weights wait until the biases of passes 0 and 1 are in, and the results of pass 1 show any overwritten bias.
 
+Two runs hold one producer back on purpose.
+In ``multiblock`` the activations wait at the start while the weights come one beat a cycle, so the weight memories fill with blocks 0 and 1, and block 2 must stop in the port and staging registers, 1,024 to 1,026 beats taken.
+A beat enters the staging register only when it meets its group's read slot, and the port register's own row check is used only in the other slot phases, so the hold is repeated after each of four core resets with the stream starting one cycle later each time.
+In ``framing`` the first row beats of pass 0 carry ``act_bias`` set, which must set ``framing_error``, and eight core resets then fall one ``clk`` cycle apart among such beats, each followed by a read in which ``framing_error`` must be clear.
+``framing_error`` is registered as a beat moves out of the activation port register, and the moves follow the activation memory's write slots, which repeat every eight cycles, so one of the eight resets meets a move.
+The run's last epoch is the whole case with a misplaced ``wgt_last``, which must leave ``framing_error`` set.
+
+``signoff run --only faults`` plants three one-line faults from ``tests/cases/faults/`` in copies of the project and requires the run named for each to fail: the activation ingress keeping ``framing_error`` through a core reset (``framing``), the weight port register's row check reading the wrong index bits (``multiblock``), and the tile's ``scan_out`` tied high (``scripts/tile_ports.sh``).
+
 .. list-table::
    :header-rows: 1
 
@@ -1182,6 +1192,8 @@ After each reset the weights wait until the biases of passes 0 and 1 are in, and
      - what it shows
    * - ``scripts/xcheck.sh``
      - a four-state Icarus run in which no control output is unknown once reset has acted
+   * - ``scripts/tile_ports.sh``
+     - a four-state Icarus run of ``mvu_tile`` at three and four lanes under random inputs, in which ``scan_out`` is low and ``drn_data`` is zero without a read in every cycle
    * - floorplan check (``make check-floorplan``)
      - utilization, pin sides, keep-outs, supply layers and scan chains against their targets
    * - file distance report

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks: model, sign-off function groups, timed crossings, tile flow to global placement, early sign-off, floorplan rules
+# Landing checks: model, sign-off function groups, timed crossings, tile ports, tile flow to global placement, early sign-off, floorplan rules, planted faults
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -71,6 +71,7 @@ top_coverage=$!
 bash scripts/crossing.sh > "$log/crossing.out" 2>&1 &
 crossing=$!
 
+step tile_ports make check-tile-ports
 step tile_flow make ci-flow
 step floorplan make check-floorplan
 step tile_early bash -c 'signoff run signoff/mvu_tile.toml --early build/mvu_tile/4_global_place.odb'
@@ -84,6 +85,10 @@ finish top_coverage "$top_coverage" "$log/signoff_top_coverage.out" \
     signoff run signoff/mvu_top.toml --only coverage -j 2 --out build/signoff_cov
 
 finish crossing "$crossing" "$log/crossing.out" bash scripts/crossing.sh
+
+# Each fault is planted in a copy of the project and its build, so these run once nothing else writes there.
+step top_faults signoff run signoff/mvu_top.toml --only faults -j 8 --out build/signoff_faults
+step tile_faults signoff run signoff/mvu_tile.toml --only faults -j 4 --out build/signoff_tile_faults
 
 [ ${#failures[@]} -gt 0 ] && echo "failed: ${failures[*]}"
 echo "$passed passed, $failed failed"

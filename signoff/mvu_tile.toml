@@ -60,3 +60,12 @@ output_ns = [-0.015, 4.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+# planted faults
+# The tile port check catches this one on the RTL. The bench can't, since it also runs on the stitched netlist,
+# whose scan_out comes from the last flop of each chain.
+[[fault]]
+name = "tile_scan_out"
+patch = "tests/cases/faults/tile_scan_out.patch"
+command = "make check-tile-ports"
+says = "TILE_PORTS FAIL"

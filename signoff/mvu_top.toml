@@ -66,3 +66,14 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is asynchronous to clk and enters through the core reset synchronizer, which scan_mode bypasses in test"
+
+# planted faults
+[[fault]]
+name = "act_framing_reset"
+patch = "tests/cases/faults/act_framing_reset.patch"
+fails = "bench:run/test=framing,seed=11"
+
+[[fault]]
+name = "weight_port_lag"
+patch = "tests/cases/faults/weight_port_lag.patch"
+fails = "bench:run/test=multiblock,seed=6"
