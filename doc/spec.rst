@@ -1178,12 +1178,14 @@ After each reset the weights wait until the biases of passes 0 and 1 are in, and
 
 Two runs hold one producer back on purpose.
 In ``multiblock`` the activations wait at the start while the weights come one beat a cycle, so the weight memories fill with blocks 0 and 1, and block 2 must stop in the port and staging registers, 1,024 to 1,026 beats taken.
-A beat enters the staging register only when it meets its group's read slot, and the port register's own row check is used only in the other slot phases, so the hold is repeated after each of four core resets with the stream starting one cycle later each time.
+A beat enters the staging register only when it meets its group's read slot, and the port register's own row check is used only in the other slot phases, so the hold is repeated after core resets, with the stream starting at each of four consecutive cycles after the release.
 In ``framing`` the first row beats of pass 0 carry ``act_bias`` set, which must set ``framing_error``, and eight core resets then fall one ``clk`` cycle apart among such beats, each followed by a read in which ``framing_error`` must be clear.
 ``framing_error`` is registered as a beat moves out of the activation port register, and the moves follow the activation memory's write slots, which repeat every eight cycles, so one of the eight resets meets a move.
 The run's last epoch is the whole case with a misplaced ``wgt_last``, which must leave ``framing_error`` set.
 
 ``signoff run --only faults`` plants three one-line faults from ``tests/cases/faults/`` in copies of the project and requires the run named for each to fail: the activation ingress keeping ``framing_error`` through a core reset (``framing``), the weight port register's row check reading the wrong index bits (``multiblock``), and the tile's ``scan_out`` tied high (``scripts/tile_ports.sh``).
+The framing run sends only the ``act_bias`` fault, and ``act_last`` on a wrong beat is not sent.
+The two sweeps meet their cycle by stepping through every phase, so after a change of the RTL's timing only the faults check shows that some phase still meets it.
 
 .. list-table::
    :header-rows: 1

@@ -914,13 +914,16 @@ module mvu_tb;
       // row read, the weight memories hold blocks 0 and 1, and block 2 may
       // only enter the port and staging registers. A beat goes through the
       // staging register only when it meets its group's read slot, and the
-      // slots restart with the core, so the stream starts one cycle later
-      // after each of four core resets to meet every slot phase. Both
-      // producers then fall silent in the middle of pass 0 and of pass 2.
+      // slots restart with the core, so the stream starts at another cycle
+      // after each of four core resets to meet every slot phase. The last
+      // start is one at which beats are written from the port register, and
+      // the run goes on from the memories that it leaves. Both producers
+      // then fall silent in the middle of pass 0 and of pass 2.
       "multiblock": begin
         int weight_rate;
         int taken;
         int held;
+        int start;
         weight_rate = rate[WEIGHTS];
         rate[WEIGHTS] = 16;
         for (int phase = 0; phase < WEIGHT_PHASES; phase++) begin
@@ -931,7 +934,8 @@ module mvu_tb;
             #(0.37 * period_ns) rst_n = 1'b1;
           end
           wait (release_edge >= 0);
-          repeat (READY_LIMIT + phase) @(posedge clk);
+          start = READY_LIMIT + (WEIGHT_PHASES - phase) % WEIGHT_PHASES;
+          repeat (start) @(posedge clk);
           weight_limit = 3 * BLOCK_BEATS;
 
           taken = -1;
@@ -942,7 +946,7 @@ module mvu_tb;
             taken = weight_sent;
           end
           $display("activations held, weights from R+%0d: %0d weight beats taken, none for the last %0d cycles, wgt_ready %b",
-                   READY_LIMIT + phase + 1, weight_sent, held, wgt_ready);
+                   start + 1, weight_sent, held, wgt_ready);
           if (weight_sent < 2 * BLOCK_BEATS)
             fail($sformatf("wgt_ready held the weights at beat %0d with the weight memories not full", weight_sent));
           if (weight_sent > 2 * BLOCK_BEATS + 2)
