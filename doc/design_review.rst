@@ -39,7 +39,7 @@ Rows A1 to A6 come from a reading of the release 1.1 plan (area recovery) agains
      - the weight producer, held at beat 202 of a block by a core reset, resumes there; the engine takes it as row 0, group 0, and every later block lands in the wrong tiles unnoticed
      - serious
      - a core reset aborts every pass and both producers restart at a pass start; ``wgt_last`` and ``act_last`` frame the streams and a mismatch sets a sticky framing error
-     - bench runs ``core_reset`` (reset mid-block and restart) and ``framing`` (row beats with ``act_bias`` set and a misplaced ``wgt_last`` must each set the framing error, and a core reset among the faulty row beats must clear it)
+     - bench runs ``core_reset`` (reset mid-block and restart) and ``framing`` (a misplaced ``wgt_last`` must set the framing error), and the stream bench's ``framing_reset`` (row beats with ``act_bias`` set must set it, and a core reset among them must clear it)
    * - R6
      - a ring update or ring reset at a random core cycle changes the pass length mid-pass, so the pass ends at neither length and no model can be bit-exact
      - serious

@@ -1176,16 +1176,18 @@ If the weights arrive late, bank 1 is preloaded as well, and a write back that i
 The run uses the first four passes of ``ieee`` and resets four times during pass 3 (bank 1), one cycle later against the row windows each time, so that every token context is caught in L3 once.
 After each reset the weights wait until the biases of passes 0 and 1 are in, and the results of pass 1 show any overwritten bias.
 
-Two runs hold one producer back on purpose.
-In ``multiblock`` the activations wait at the start while the weights come one beat a cycle, so the weight memories fill with blocks 0 and 1, and block 2 must stop in the port and staging registers, 1,024 to 1,026 beats taken.
+A second bench of the top, the stream bench (``tb/mvu_stream_tb.v``), holds one producer back on purpose in two runs, in Icarus (``make check-stream-bench``) and in the sign-off command's mutant and coverage runs.
+In ``weight_hold`` the activations wait at the start while the weights come one beat a cycle, so the weight memories fill with blocks 0 and 1, and block 2 must stop in the port and staging registers, 1,024 to 1,026 beats taken.
 A beat enters the staging register only when it meets its group's read slot, and the port register's own row check is used only in the other slot phases, so the hold is repeated after core resets, with the stream starting at each of four consecutive cycles after the release.
-In ``framing`` the first row beats of pass 0 carry ``act_bias`` set, which must set ``framing_error``, and eight core resets then fall one ``clk`` cycle apart among such beats, each followed by a read in which ``framing_error`` must be clear.
+The run then completes the ``multiblock`` case and compares every result.
+In ``framing_reset`` the first row beats of pass 0 carry ``act_bias`` set, which must set ``framing_error``, and eight core resets then fall one ``clk`` cycle apart among such beats, each followed by a read in which the status must be clear.
 ``framing_error`` is registered as a beat moves out of the activation port register, and the moves follow the activation memory's write slots, which repeat every eight cycles, so one of the eight resets meets a move.
-The run's last epoch is the whole case with a misplaced ``wgt_last``, which must leave ``framing_error`` set.
 
-``signoff run --only faults`` plants three one-line faults from ``tests/cases/faults/`` in copies of the project and requires the run named for each to fail: the activation ingress keeping ``framing_error`` through a core reset (``framing``), the weight port register's row check reading the wrong index bits (``multiblock``), and the tile's ``scan_out`` tied high (``scripts/tile_ports.sh``).
-The framing run sends only the ``act_bias`` fault, and ``act_last`` on a wrong beat is not sent.
+``signoff run --only faults`` plants three one-line faults from ``tests/cases/faults/`` in copies of the project and requires the check named for each to fail with its line: the activation ingress keeping ``framing_error`` through a core reset (``framing_reset``), the weight port register's row check reading the wrong index bits (``weight_hold``), and the tile's ``scan_out`` tied high (``scripts/tile_ports.sh``).
+The stream bench sends only the ``act_bias`` fault, and ``act_last`` on a wrong beat is not sent.
 The two sweeps meet their cycle by stepping through every phase, so after a change of the RTL's timing only the faults check shows that some phase still meets it.
+The sign-off command counts the stream bench in its mutant and coverage figures but not at a release, where the main bench alone binds, and with the present draw it adds no caught mutant and no covered line.
+Its stimulus timing is fixed, with both producers sending in every cycle and ``res_ready`` low one cycle in three.
 
 .. list-table::
    :header-rows: 1
@@ -1194,6 +1196,8 @@ The two sweeps meet their cycle by stepping through every phase, so after a chan
      - what it shows
    * - ``scripts/xcheck.sh``
      - a four-state Icarus run in which no control output is unknown once reset has acted
+   * - ``scripts/stream_bench.sh``
+     - the stream bench's two runs in Icarus, ``weight_hold`` and ``framing_reset``
    * - ``scripts/tile_ports.sh``
      - a four-state Icarus run of ``mvu_tile`` at three and four lanes under random inputs, in which ``scan_out`` is low and ``drn_data`` is zero without a read in every cycle
    * - floorplan check (``make check-floorplan``)

@@ -7,7 +7,7 @@ SIGNOFF_SUMMARY := $(SIGNOFF_RESULTS)/summary.txt
 DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
 
 .PHONY: signoff signoff-build-tile signoff-build-top signoff-tile signoff-top check-scan-shift-tile \
-	check-scan-shift-top check-four-state check-tile-ports check-crossing check-vt-mix-tile check-vt-mix-top check-file-distance check-sram-power \
+	check-scan-shift-top check-four-state check-tile-ports check-stream-bench check-crossing check-vt-mix-tile check-vt-mix-top check-file-distance check-sram-power \
 	check-top-floorplan check-sram-markers check-hold-cells
 
 # builds
@@ -43,6 +43,10 @@ check-four-state:
 # tile ports in the RTL, at three and four lanes
 check-tile-ports:
 	bash scripts/tile_ports.sh
+
+# streams held back around core resets, in Icarus
+check-stream-bench:
+	bash scripts/stream_bench.sh
 
 # ring crossings against resets of one domain alone, timed
 check-crossing:
@@ -146,6 +150,7 @@ signoff:
 	$(call run_signoff_step,scan-shift-top,check-scan-shift-top,build-top)
 	$(call run_signoff_step,four-state,check-four-state,)
 	$(call run_signoff_step,tile-ports,check-tile-ports,)
+	$(call run_signoff_step,stream-bench,check-stream-bench,)
 	$(call run_signoff_step,crossing,check-crossing,)
 	$(call run_signoff_step,vt-mix-tile,check-vt-mix-tile,build-tile)
 	$(call run_signoff_step,vt-mix-top,check-vt-mix-top,build-top)

@@ -134,7 +134,7 @@ Test cases
 ==========
 
 Each folder but ``faults``, ``spef_stitch`` and ``sram_markers`` holds one scenario as the streams seen at the ports of ``mvu_top``.
-``faults`` holds hand-written patches, each a one-line fault of the RTL that ``signoff run --only faults`` plants in a copy of the project. The sign-off configurations name the bench run or the own check that must fail on each.
+``faults`` holds hand-written patches, each a one-line fault of the RTL that ``signoff run --only faults`` plants in a copy of the project. The sign-off configurations name the own check that must fail on each and a part of the line that it must print.
 ``spef_stitch`` holds two small hand-written SPEFs, a top with two tiles and a tile, for ``tests/spef_stitch_test.py``.
 ``sram_markers`` holds a hand-written macro LEF, a DEF that places it, and sign-off drc results for ``tests/sram_markers_test.py``.
 The expected results come from the reference model (``model/mvu_model.py``), and ``python3 model/gen_cases.py`` rewrites every file from fixed seeds.

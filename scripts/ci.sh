@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks: model, sign-off function groups, timed crossings, tile ports, tile flow to global placement, early sign-off, floorplan rules, planted faults
+# Landing checks: model, sign-off function groups, timed crossings, stream bench, tile ports, tile flow to global placement, early sign-off, floorplan rules, planted faults
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -67,9 +67,11 @@ top_function=$!
 verdict "$log/signoff_top_coverage.out" signoff/mvu_top.toml --only coverage -j 2 --out build/signoff_cov &
 top_coverage=$!
 
-# timed crossing check, in the background as well
+# timed crossing check and stream bench, in the background as well
 bash scripts/crossing.sh > "$log/crossing.out" 2>&1 &
 crossing=$!
+bash scripts/stream_bench.sh > "$log/stream_bench.out" 2>&1 &
+stream_bench=$!
 
 step tile_ports make check-tile-ports
 step tile_flow make ci-flow
@@ -85,6 +87,7 @@ finish top_coverage "$top_coverage" "$log/signoff_top_coverage.out" \
     signoff run signoff/mvu_top.toml --only coverage -j 2 --out build/signoff_cov
 
 finish crossing "$crossing" "$log/crossing.out" bash scripts/crossing.sh
+finish stream_bench "$stream_bench" "$log/stream_bench.out" bash scripts/stream_bench.sh
 
 # Each fault is planted in a copy of the project and its build, so these run once nothing else writes there.
 step top_faults signoff run signoff/mvu_top.toml --only faults -j 8 --out build/signoff_faults

@@ -67,13 +67,21 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is asynchronous to clk and enters through the core reset synchronizer, which scan_mode bypasses in test"
 
+# stream bench: producers held back around core resets
+[[extra_bench]]
+top = "mvu_stream_tb"
+files = ["tb/mvu_stream_tb.v"]
+plusargs = ["+test=framing_reset", "+test=weight_hold"]
+
 # planted faults
 [[fault]]
 name = "act_framing_reset"
 patch = "tests/cases/faults/act_framing_reset.patch"
-fails = "bench:run/test=framing,seed=11"
+command = "make check-stream-bench"
+says = "framing_error set with no faulty beat taken since the core reset"
 
 [[fault]]
 name = "weight_port_lag"
 patch = "tests/cases/faults/weight_port_lag.patch"
-fails = "bench:run/test=multiblock,seed=6"
+command = "make check-stream-bench"
+says = "with the activations held, more than blocks 0 and 1"

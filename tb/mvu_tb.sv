@@ -26,12 +26,6 @@ module mvu_tb;
   localparam int MAX_FAILURES = 3;
   localparam int RESET_PHASES = 4;
   localparam int PRELOAD_MARGIN = 50;
-  localparam int FRAMING_READ_BEATS = 16;
-  localparam int FRAMING_RESET_BEAT = 24;
-  localparam int FRAMING_BEATS = 48;
-  localparam int FRAMING_PHASES = 8;
-  localparam int WEIGHT_PHASES = 4;
-  localparam int WEIGHT_HOLD = 300;
 
   // Ports
   logic clk = 1'b0;
@@ -827,11 +821,6 @@ module mvu_tb;
       expected_framing = 1'b1;
     end
 
-    // Row beats marked as bias beats, the first rows of pass 0 only
-    if (test_name == "framing")
-      for (int i = 0; i < FRAMING_BEATS; i++)
-        activation_beats[i][129] = 1'b1;
-
     // Only the first four passes, two on each bank
     if (test_name == "reset_phase") begin
       if (pass_count < 4) begin
@@ -861,19 +850,6 @@ module mvu_tb;
     if (test_name == "ring_update") begin
       weight_limit = BLOCK_BEATS * first_block_of_pass[2];
       activation_limit = first_activation_of_pass[2];
-    end
-    if (test_name == "framing") begin
-      weight_limit = 0;
-      activation_limit = FRAMING_READ_BEATS;
-    end
-    if (test_name == "multiblock") begin
-      if (blocks_in_pass[0] < 3) begin
-        fail($sformatf("test %s needs three blocks in pass 0, case %s has %0d", test_name, scenario, blocks_in_pass[0]));
-        $display("BENCH FAIL");
-        $finish;
-      end
-      weight_limit = 0;
-      activation_limit = 0;
     end
 
     // Both resets from time zero, ring released first
@@ -910,112 +886,15 @@ module mvu_tb;
         finish_run();
       end
 
-      // The activations wait while the weights come one beat a cycle. With no
-      // row read, the weight memories hold blocks 0 and 1, and block 2 may
-      // only enter the port and staging registers. A beat goes through the
-      // staging register only when it meets its group's read slot, and the
-      // slots restart with the core, so the stream starts at another cycle
-      // after each of four core resets to meet every slot phase. The last
-      // start is one at which beats are written from the port register, and
-      // the run goes on from the memories that it leaves. Both producers
-      // then fall silent in the middle of pass 0 and of pass 2.
+      // Both producers fall silent in the middle of pass 0 and of pass 2.
       "multiblock": begin
-        int weight_rate;
-        int taken;
-        int held;
-        int start;
-        weight_rate = rate[WEIGHTS];
-        rate[WEIGHTS] = 16;
-        for (int phase = 0; phase < WEIGHT_PHASES; phase++) begin
-          if (phase > 0) begin
-            #(reset_offset_ps / 1000.0) rst_n = 1'b0;
-            weight_limit = 0;
-            repeat (5) @(posedge clk);
-            #(0.37 * period_ns) rst_n = 1'b1;
-          end
-          wait (release_edge >= 0);
-          start = READY_LIMIT + (WEIGHT_PHASES - phase) % WEIGHT_PHASES;
-          repeat (start) @(posedge clk);
-          weight_limit = 3 * BLOCK_BEATS;
-
-          taken = -1;
-          held = 0;
-          while (held < WEIGHT_HOLD) begin
-            @(posedge clk);
-            held = weight_sent == taken ? held + 1 : 0;
-            taken = weight_sent;
-          end
-          $display("activations held, weights from R+%0d: %0d weight beats taken, none for the last %0d cycles, wgt_ready %b",
-                   start + 1, weight_sent, held, wgt_ready);
-          if (weight_sent < 2 * BLOCK_BEATS)
-            fail($sformatf("wgt_ready held the weights at beat %0d with the weight memories not full", weight_sent));
-          if (weight_sent > 2 * BLOCK_BEATS + 2)
-            fail($sformatf("%0d weight beats taken with no row read, more than blocks 0 and 1 and one beat in each of the port and staging registers",
-                           weight_sent));
-        end
-        rate[WEIGHTS] = weight_rate;
-        weight_limit = weight_count;
-        activation_limit = activation_count;
-
-        wait (weight_sent >= 2 * BLOCK_BEATS + 200);
+        wait (weight_sent >= BLOCK_BEATS + 200);
         pause_streams(400);
         wait (weight_sent >= 4 * BLOCK_BEATS + 200);
         fork
           pause_streams(400);
           read_status(1'b0);
         join
-        finish_run();
-      end
-
-      // Row beats with act_bias set must raise framing_error, and a core reset
-      // must clear it. framing_error is registered once for each beat that
-      // moves out of the port register, so the resets step one clk cycle at a
-      // time against the moves, with activations offered in every cycle and
-      // the weights held. The moves follow the activation memory's write
-      // slots, which repeat every two row windows, so eight phases meet a
-      // move whatever the slot phase after each release. Each reset is
-      // followed by an idle read, and only then does the stream start over.
-      // The last epoch runs the whole case, with wgt_last misplaced.
-      "framing": begin
-        int activation_rate;
-        activation_rate = rate[ACTIVATIONS];
-        rate[ACTIVATIONS] = 16;
-        wait (activation_sent >= activation_limit);
-        repeat (STATUS_AGE + 1) @(posedge ring_clk);
-        ring_read(word, capture);
-        check_status(word, capture, 1'b0);
-        if (!word[9])
-          fail($sformatf("status: framing_error low after %0d row beats taken with act_bias set", activation_sent));
-        if (!word[8])
-          fail("status: busy low with activation beats taken and not used");
-
-        for (int phase = 0; phase < FRAMING_PHASES; phase++) begin
-          activation_limit = FRAMING_BEATS;
-          wait (activation_sent >= FRAMING_RESET_BEAT);
-          repeat (phase) @(posedge clk);
-          #(reset_offset_ps / 1000.0) rst_n = 1'b0;
-          activation_limit = 0;
-          expected_framing = 1'b0;
-          $display("rst_n low at %0.3f ns, %0d cycles after activation beat %0d was taken",
-                   $realtime, phase, FRAMING_RESET_BEAT - 1);
-          repeat (5) @(posedge clk);
-          #(0.37 * period_ns) rst_n = 1'b1;
-
-          wait (release_edge >= 0);
-          repeat (STATUS_AGE + 1) @(posedge ring_clk);
-          ring_read(word, capture);
-          if (word[9])
-            fail($sformatf("status: framing_error set after core reset %0d with no activation beat sent since", phase));
-          else
-            check_status(word, capture, 1'b1);
-        end
-
-        for (int i = 0; i < FRAMING_BEATS; i++)
-          activation_beats[i][129] = 1'b0;
-        rate[ACTIVATIONS] = activation_rate;
-        expected_framing = 1'b1;
-        weight_limit = weight_count;
-        activation_limit = activation_count;
         finish_run();
       end
 

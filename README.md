@@ -112,7 +112,7 @@ Open:
 - drc, a tool row: the sign-off run draws the kit's `fakeram_256x64`, which has no GDS, from its LEF into every deck window, and the abstract's own signal pins stand 24 nm from its supply bars, so the deck gives M4.S.2 markers that no stream of ours can remove (an empty SRAM cell still gave 644, top_12); `make check-sram-markers` stands in and passes only when every marker is a gap inside one SRAM's abstract, and passed on top_14's whole run, 562 markers (design review C9);
 - the 400 ps insertion budget at the top's port registers (656.2 ps in release 1.1's top_21), which three attempts of different kinds missed: the west pin, 669.0 ps mean routed (top_14); the pin at the middle of the north edge, 539.2 ps at global route (top_15c; 532.0 ps in top_10's flow); and SLVT clock cells in both levels' trees, which took the tile's insertion from 210.6 to 184.2 ps (tile_11) and the port registers to 683.5 ps (west) and 554.4 ps (north) at global route (top_15b, top_15e). Sign-off holds the port registers within 58.8 ps of the mean over the top's registers, which the tree balances to the tiles' flops, so the insertion is at least the farthest tile branch (285 to 556 um at 0.5 to 0.8 ps/um at SS) plus the tile's own insertion (runs/top_15.rst, design review R11).
 
-Own checks that stand where the sign-off command does not judge, each a make target: `check-scan-shift-tile`, `check-scan-shift-top`, `check-four-state`, `check-tile-ports`, `check-vt-mix-tile`, `check-vt-mix-top`, `check-floorplan`, `check-top-floorplan`, `check-file-distance`, `flat-timing` (with the accumulate loop of every tile), `port-clock`, `check-sram-power`, `check-sram-markers` and `check-crossing` (a timed simulation that sweeps each reset alone against the other clock and fails on a take of a crossing's hold register less than one `clk` period after a write).
+Own checks that stand where the sign-off command does not judge, each a make target: `check-scan-shift-tile`, `check-scan-shift-top`, `check-four-state`, `check-stream-bench`, `check-tile-ports`, `check-vt-mix-tile`, `check-vt-mix-top`, `check-floorplan`, `check-top-floorplan`, `check-file-distance`, `flat-timing` (with the accumulate loop of every tile), `port-clock`, `check-sram-power`, `check-sram-markers` and `check-crossing` (a timed simulation that sweeps each reset alone against the other clock and fails on a take of a crossing's hold register less than one `clk` period after a write).
 Flat timing times every flop in both modes. The kit's clock gates give their open-gate arc a falling edge only, so once case analysis holds a gate open in shift, OpenSTA passes no rising edge to the flops behind it; the check reads a copy of the kit's sequential Liberty in which that arc also rises (`scripts/icg_liberty.py`), and it fails on any gate without a rising edge and any register without a timed data pin. Nets that cross a tile port are timed on the two levels' SPEFs joined at the pin (`scripts/spef_stitch.py`).
 
 ## Known risks
@@ -129,8 +129,8 @@ Each figure is from `make top-analyses` on top_20's final databases with tile_13
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the model's self-check, checks that the generated cases are current, runs `signoff run --only lock,design,bench,mutants` and `--only coverage` on the top and `--only lock,design,bench` on the tile, runs the timed crossing check and the tile port check, runs the tile flow through global placement with the floorplan check, synthesizes the top, and runs `signoff run --early` on both levels.
-Last it runs `signoff run --only faults` on both levels, which plants each patch of `tests/cases/faults/` in a copy of the project and passes only when the bench run or own check that the configuration names for it fails there.
+The test command is `make ci`, which `.ci/run` calls. It runs the model's self-check, checks that the generated cases are current, runs `signoff run --only lock,design,bench,mutants` and `--only coverage` on the top and `--only lock,design,bench` on the tile, runs the timed crossing check, the stream bench and the tile port check, runs the tile flow through global placement with the floorplan check, synthesizes the top, and runs `signoff run --early` on both levels.
+Last it runs `signoff run --only faults` on both levels, which plants each patch of `tests/cases/faults/` in a copy of the project and passes only when the own check that the configuration names for it fails there with the line it names.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs `signoff run` on each, then every own check, and prints a summary. It takes hours and runs outside CI.
 
@@ -142,6 +142,7 @@ Last it runs `signoff run --only faults` on both levels, which plants each patch
 | `make synth-top`, `make top-place`, `make top-cts`, `make top-grt` | top synthesis, placement, clock tree, tile clock balance and global route (`build/mvu_top/`) |
 | `make top-route`, `make top-eco`, `make top-reroute`, `make top-last-eco`, `make top-swap`, `make top-final`, `make top-gds` | top detailed route, timing ECO on the route's extraction (the repairs estimate only the nets they change; the route then starts again from the guides, or with `TOP_ECO_ROUTE=incremental` keeps every untouched wire), a whole reroute from the guides where the ECO's route left violations, a last ECO that repairs what still misses and routes again from the guides, threshold-voltage swaps on setup paths that change no wire (one corner and mode a session, as sign-off reads them), fill, extraction and GDS; `TOP_CLK_EDGE=north` puts the `clk` pin at the middle of the north edge |
 | `scripts/xcheck.sh` | four-state reset check of the top in Icarus |
+| `make check-stream-bench` | the stream bench of the top in Icarus (`tb/mvu_stream_tb.v`, `scripts/stream_bench.sh`): weights held two blocks ahead of the engine, and core resets among activation beats with a framing fault; the sign-off command's mutant and coverage runs read it too |
 | `make check-tile-ports` | four-state check of the tile's RTL ports at three and four lanes under random inputs in Icarus: `scan_out` low and `drn_data` zero without a read in every cycle (`scripts/tile_ports.sh`) |
 | `make check-crossing` | timed simulation of the ring crossings against resets of one domain alone (`scripts/crossing.sh`, Icarus) |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC by mode, scan description) with a manifest, read back once in a fresh session (`build/handoff/`) |
@@ -162,11 +163,11 @@ Only `SIGNOFF PASS` from `signoff run` counts as signed off.
 |---|---|
 | `doc/` | specification, interface, design review, integration notes, release notes |
 | `rtl/` | Verilog, one module per file |
-| `tb/` | the top-level testbench, the four-state check, the tile port check and the timed crossing check |
+| `tb/` | the top-level testbench, the stream bench, the four-state check, the tile port check and the timed crossing check |
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/cases/` | generated streams and expected results, planted faults |
 | `constraints/` | SDC for each level, both modes |
 | `flow/` | Yosys and OpenROAD stage scripts and make fragments |
-| `scripts/` | CI, floorplan check, power source generator, four-state, tile port and crossing checks |
+| `scripts/` | CI, floorplan check, power source generator, four-state, stream bench, tile port and crossing checks |
 | `signoff/` | sign-off configurations and the locked limits |
 | `runs/` | run table, run records and layout pictures |
