@@ -1188,6 +1188,7 @@ The stream bench sends only the ``act_bias`` fault, and ``act_last`` on a wrong 
 The two sweeps meet their cycle by stepping through every phase, so after a change of the RTL's timing only the faults check shows that some phase still meets it.
 The sign-off command counts the stream bench in its mutant and coverage figures but not at a release, where the main bench alone binds, and with the present draw it adds no caught mutant and no covered line.
 Its stimulus timing is fixed, with both producers sending in every cycle and ``res_ready`` low one cycle in three.
+It has been run on the RTL only, and not yet on the synthesized or routed netlists.
 
 .. list-table::
    :header-rows: 1
